@@ -1,0 +1,114 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements before design
+work began. Each finding below came with a concrete failing case. The plan
+was corrected as the fix column says, and the last column names the bench run
+(``+test=NAME``) or the flow step that covers the finding. A cover marked *open* has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - N = 8, 8 lanes, four engines started within 24 cycles: about 72 of
+       128 drain beats miss their free read slots, and a tile takes about
+       316 cycles (R about 1.23).
+     - serious
+     - The pixel writer grants a whole tile's drain (32 beats) at a time,
+       with a four-beat skid on each engine input. The drain takes a
+       blending slot when it holds the grant and has no free slot. R is
+       measured over each engine's whole run.
+     - ``+test=workload`` (FIGURE tile_time_ratio)
+   * - R2
+     - A 600-entry tile list needs 301 list words and 600 records, more
+       than one batch holds, and splitting it restarts the tile at C = 0,
+       T = 1 on another engine.
+     - serious
+     - List headers carry a continued flag. Later parts go to the engine
+       holding the tile, which keeps its half, touched bits and done mask
+       and drains after the last part.
+     - ``+test=split``
+   * - R3
+     - A Gaussian centered at x = -3.0 px with sigma 4 px covers pixels 0
+       to 10, but unsigned 12.4 has no code for -3.0.
+     - serious
+     - Centers carry a bias of 1,024 px (-1,024 to 3,071.9375 px) for
+       displays up to 2,048 px a side.
+     - ``+test=offscreen``
+   * - R4
+     - The last Gaussian of a tile covers only subtile 0. Lane 0 writes
+       pixel (0,0) five cycles after its read, but the next tile's
+       first-touch slots open at once and the drain reads the stale word.
+     - serious
+     - The drain starts on a half only after every lane's last blend of
+       that tile has been written.
+     - ``+test=loop`` and the drain assertion in the RTL
+   * - R5
+     - The sender assumes 16 credits at release while the synchronized
+       reset still holds the intake, so beats and credits are lost. A reset
+       in mid-traffic empties the FIFO and no credit returns.
+     - serious
+     - The block grants its 16 credits by pulsing ``gl_credit`` after the
+       synchronized release. The sender starts from zero and is reset with
+       the core. No beat is accepted during the core reset.
+     - ``+test=core_reset``
+   * - R6
+     - With a synchronizer on ``hresetn`` a write in the first cycle after
+       release is lost. Writes into a core in reset are lost, and core
+       events during a fabric reset never raise ``irq``.
+     - serious
+     - ``hresetn`` is used directly in the ``hclk`` domain. Each domain sees
+       the other's reset as a synchronized level. Core accesses during a
+       core reset get ERROR, and core events are held until the fabric side
+       is out of reset.
+     - ``+test=fabric_reset``, ``+test=core_reset``
+   * - R7
+     - With ``px_ready`` registered the output stage loses or repeats a
+       beat. With the AHB address phase registered, reads return stale data
+       and IDLE transfers get a wait state.
+     - serious
+     - ``px_ready`` drives the output stage's load enable directly, and the
+       address phase is decoded before it is registered. Both are timed
+       within their port budgets.
+     - ``+test=ready``, ``+test=ahb``
+   * - R8
+     - The scan swap adds about 0.07 um2 per flip-flop and a 1 um core
+       offset on a 140 x 81 um die gives 51.8% in A and about 56% in B.
+     - serious
+     - The engine core, not its die, is sized at 50% from the cell area
+       after the scan swap. In B the hub narrows to 80 um and the engines
+       widen, for about 51%.
+     - the floorplan check on the placed design (open)
+   * - R9
+     - T = 0.004 and alpha = 0.99 give T' = 4e-5. The 3DGS rule marks the
+       pixel done and leaves C and T unchanged, where the plan blended
+       first. The mask was ANDed with the done mask, not its inverse.
+     - minor
+     - Both corrected. The cutoff test comes before the blend, and the
+       coverage mask is ANDed with the inverse of the done mask.
+     - ``+test=cutoff``
+   * - R10
+     - At least about 6,200 flip-flops in an engine cannot fit four chains
+       of at most 1,500.
+     - minor
+     - The chain count follows the synthesized flip-flop count, first
+       planned as six per engine.
+     - the scan shift simulation (open)
+   * - R11
+     - The M7 drain corridor over the southern engines needs about 47 um
+       after routing derating and leaves a band of the engine's M6 unfed.
+     - minor
+     - Drain pins are spread along the pin edge so the wires interleave with
+       the straps. The lateral drop counts in the engine's 1% share.
+     - the top's IR analysis and the global-route congestion map (open)
+   * - R12
+     - About 270 ``px_*`` pins do not fit under a 10 um channel.
+     - minor
+     - The pins are spread over about 40 um of the south edge.
+     - the floorplan check on pin placement (open)

@@ -150,9 +150,12 @@ entries take one word per two entries, so a part of n entries takes
 1 + ceil(n/2) of the 256 words. List entries are record positions within the
 batch (bits ``[8:0]``; bits ``[15:9]`` must be zero).
 
-A header's body beats carry ceil(count/8) beats; unused entries of the last
+A header is followed by ceil(count/8) body beats. Unused entries of the last
 body beat are ignored. A body beat that no header announced is dropped and
-flagged as LIST_OVERFLOW.
+flagged as LIST_OVERFLOW. When a body beat overflows the list memory, the part
+ends with the entries stored before it, and its remaining body beats are
+dropped as stray. When another kind of beat arrives before a part's body is
+complete, the part ends with the entries received so far.
 
 The block begins to render a batch when its batch end has arrived, and renders
 batches in order. The first beat of batch k+2 is held at the head of the intake

@@ -22,7 +22,9 @@ Radiance Field Rendering via Architectural Support for 3D Gaussian Splatting"
    \alpha_i = \min(0.99,\ o_i e^{-q_i/2}),\quad
    q_i = a\,\Delta x^2 + 2b\,\Delta x\Delta y + c\,\Delta y^2
 
-   C \mathrel{+}= T\alpha_i c_i,\quad T \leftarrow T(1-\alpha_i)
+.. math::
+
+   C \leftarrow C + T\alpha_i c_i,\quad T \leftarrow T(1-\alpha_i)
 
 A Gaussian with alpha below 1/255 is skipped. If T(1 - alpha) would fall
 below 1e-4, the pixel is marked done and neither C nor T changes.
@@ -93,7 +95,8 @@ terms cancel:
 
 ``isqrt`` is the floor of the square root. A Gaussian with A <= 0, C <= 0 or
 D <= 0 is not positive definite and is culled: it blends no pixel, and its
-credit is returned as for any other record.
+credit is returned as for any other record. D can fall to nearly -2^30, so
+its sign is taken at 31 bits before it is narrowed to Q4.20.
 
 Falloff and alpha
 ~~~~~~~~~~~~~~~~~
@@ -109,9 +112,9 @@ For a pixel center code (px, py) and a Gaussian center (cx, cy):
      - ``dx = sat(px - cx, -32767, 32767)``, ``dy = sat(py - cy, -32767, 32767)``
        (Q.4 px)
    * - sheared offset
-     - ``u = sat(dx + ((K * dy) >> 14), -32767, 32767)``
+     - ``u = sat((dx << 4) + ((K * dy) >> 10), -(2^19 - 1), 2^19 - 1)`` (Q.8 px)
    * - scaled terms
-     - ``v = min(16383, (SA * |u|) >> 8)``, ``w = min(16383, (SD * |dy|) >> 8)``
+     - ``v = min(16383, (SA * |u|) >> 12)``, ``w = min(16383, (SD * |dy|) >> 8)``
        (Q2.12)
    * - quadratic
      - ``q = (v*v + w*w) >> 14`` (Q.10, 0 to 32,764)
@@ -126,8 +129,9 @@ For a pixel center code (px, py) and a Gaussian center (cx, cy):
 ``EXP2[f] = min(65535, floor(65536 * 2^(-f/256) + 0.5))`` is a 256-entry table
 of 16-bit values. 257/65536 stands for 1/255, and 64,880 is 0.99 in Q0.16. A
 pixel with ``alpha < 257`` (the 1/255 floor) is not blended. Alpha never
-rises with q, so for every opacity code there is a largest q, QMAX[op], at
-which a pixel is still blended. The coverage unit uses that table.
+rises with q, so for every opacity code from 2 up there is a largest q,
+QMAX[op], at which a pixel is still blended. Codes 0 and 1 never reach the
+floor, and their QMAX is 0. The coverage unit uses that table.
 
 Blend and cutoff
 ~~~~~~~~~~~~~~~~

@@ -1,0 +1,382 @@
+#!/usr/bin/env python3
+import math
+import os
+import random
+
+import rast_model
+from rast_model import BATCH_END, BODY, BODY_ENTRIES, HEADER, LIST_WORDS, RECORD, TILE
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+
+class Splat:
+    def __init__(self, x, y, conic, radius, opacity, color):
+        self.x = x
+        self.y = y
+        self.conic = conic
+        self.radius = radius
+        self.opacity = opacity
+        self.color = color
+
+    def touches(self, column, row):
+        left = column * TILE
+        top = row * TILE
+        return (self.x + self.radius >= left and self.x - self.radius <= left + TILE - 1
+                and self.y + self.radius >= top and self.y - self.radius <= top + TILE - 1)
+
+
+def covariance(rng, smallest, largest):
+    scale_x = math.exp(rng.uniform(math.log(smallest), math.log(largest)))
+    scale_y = math.exp(rng.uniform(math.log(smallest), math.log(largest)))
+    angle = rng.uniform(0, math.pi)
+    cos = math.cos(angle)
+    sin = math.sin(angle)
+    xx = cos * cos * scale_x ** 2 + sin * sin * scale_y ** 2 + 0.3
+    yy = sin * sin * scale_x ** 2 + cos * cos * scale_y ** 2 + 0.3
+    xy = cos * sin * (scale_x ** 2 - scale_y ** 2)
+    return xx, xy, yy
+
+
+def isotropic(scale):
+    return scale * scale + 0.3, 0.0, scale * scale + 0.3
+
+
+def gaussian(x, y, covariance, opacity, color):
+    xx, xy, yy = covariance
+    determinant = xx * yy - xy * xy
+    middle = (xx + yy) / 2
+    largest = middle + math.sqrt(middle * middle - determinant)
+    conic = (yy / determinant, -xy / determinant, xx / determinant)
+    return Splat(x, y, conic, 3 * math.sqrt(largest), opacity, color)
+
+
+def random_splat(rng, x, y, smallest, largest, opacity):
+    color = tuple(rng.randrange(256) for _ in range(3))
+    return gaussian(x, y, covariance(rng, smallest, largest), opacity, color)
+
+
+class BatchBuilder:
+    def __init__(self, stream):
+        self.stream = stream
+        self.records = []
+        self.parts = []
+        self.words = 0
+
+    def add(self, splat):
+        index = self.stream.next_index
+        self.stream.next_index += 1
+        self.records.append(rast_model.record_bits(splat.x, splat.y, splat.conic, splat.opacity, splat.color, index))
+        return len(self.records) - 1
+
+    def part(self, column, row, entries, continued=False):
+        beats = [(HEADER, rast_model.header_bits(column, row, len(entries), continued))]
+        for start in range(0, len(entries), BODY_ENTRIES):
+            beats.append((BODY, rast_model.body_bits(entries[start:start + BODY_ENTRIES])))
+        self.parts.append(beats)
+        self.words += 1 + (len(entries) + 1) // 2
+
+    def close(self, rng=None, checked=True):
+        if checked:
+            assert self.words <= LIST_WORDS and len(self.records) <= rast_model.BATCH_RECORDS, "batch over its limits"
+        records = [[(RECORD, bits)] for bits in self.records]
+        if rng is None:
+            groups = records + self.parts
+        else:
+            slots = sorted(rng.randrange(len(records) + 1) for _ in self.parts)
+            groups = list(records)
+            for part, slot in reversed(list(zip(self.parts, slots))):
+                groups.insert(slot, part)
+        self.stream.beats += [beat for group in groups for beat in group]
+        self.stream.beats.append((BATCH_END, 0))
+
+
+class Stream:
+    def __init__(self):
+        self.beats = []
+        self.next_index = 0
+
+    def batch(self):
+        return BatchBuilder(self)
+
+
+def covering(splats, positions, column, row):
+    return [position for position, splat in zip(positions, splats) if splat.touches(column, row)]
+
+
+def case_random():
+    rng = random.Random(1)
+    stream = Stream()
+    region = [(column, row) for row in range(1, 5) for column in range(2, 10)]
+    rng.shuffle(region)
+    tile_sets = [region[0:11], region[11:22], region[22:32]]
+    carried = tile_sets[0][3]
+    empty_tiles = [[(12, 1), (13, 4)], [(12, 2)], [(12, 3), (0, 6)]]
+
+    for number, tiles in enumerate(tile_sets):
+        batch = stream.batch()
+        splats = []
+        for _ in range(150):
+            opacity = rng.randrange(230, 256) if rng.random() < 0.3 else rng.randrange(8, 256)
+            splats.append(random_splat(rng, rng.uniform(16, 176), rng.uniform(0, 96), 0.4, 8.0, opacity))
+        cluster = tiles[0]
+        for _ in range(100):
+            x = cluster[0] * TILE + rng.uniform(0, 16)
+            y = cluster[1] * TILE + rng.uniform(0, 16)
+            splats.append(random_splat(rng, x, y, 0.5, 3.0, rng.randrange(180, 256)))
+        if number == 0:
+            pixel_x = tiles[1][0] * TILE + 5
+            pixel_y = tiles[1][1] * TILE + 9
+            splats.append(Splat(pixel_x + 3, pixel_y, (0.5, 1.0, 0.5), 8, 200, (250, 10, 10)))
+            splats.append(Splat(pixel_x, pixel_y + 3, (-0.2, 0.0, 0.3), 8, 200, (10, 250, 10)))
+            splats.append(Splat(pixel_x, pixel_y, (20.0, 0.0, 20.0), 2, 200, (10, 10, 250)))
+            splats.append(Splat(pixel_x - 700, pixel_y + 300, (2.0 ** -20, 0.0, 2.0 ** -18), 4000, 60, (200, 200, 40)))
+        depth = [rng.random() for _ in splats]
+        arrival = list(range(len(splats)))
+        rng.shuffle(arrival)
+        positions = [0] * len(splats)
+        for i in arrival:
+            positions[i] = batch.add(splats[i])
+        by_depth = sorted(range(len(splats)), key=lambda i: depth[i])
+        ordered_splats = [splats[i] for i in by_depth]
+        ordered_positions = [positions[i] for i in by_depth]
+
+        if number == 1:
+            entries = covering(ordered_splats, ordered_positions, *carried)
+            batch.part(*carried, entries)
+        for tile in tiles:
+            entries = covering(ordered_splats, ordered_positions, *tile)
+            batch.part(*tile, entries, continued=(number == 0 and tile == carried))
+        for tile in empty_tiles[number]:
+            far = [position for position, splat in zip(ordered_positions, ordered_splats)
+                   if splat.radius < 100 and abs(splat.x - tile[0] * TILE) > 40 and abs(splat.y - tile[1] * TILE) > 40]
+            batch.part(*tile, far[:3])
+        batch.close(rng)
+    return stream.beats
+
+
+def case_split():
+    rng = random.Random(2)
+    stream = Stream()
+    target = (5, 3)
+    neighbours = [[(2, 3), (8, 3)], [(5, 0), (5, 6)]]
+    for number in range(2):
+        batch = stream.batch()
+        entries = []
+        for i in range(300):
+            if number == 0 and i < 40:
+                x = target[0] * TILE + rng.uniform(0, 6)
+                y = target[1] * TILE + rng.uniform(0, 6)
+                opacity = rng.randrange(200, 256)
+            else:
+                x = target[0] * TILE + rng.uniform(-3, 19)
+                y = target[1] * TILE + rng.uniform(-3, 19)
+                opacity = rng.randrange(4, 48)
+            entries.append(batch.add(random_splat(rng, x, y, 0.5, 3.0, opacity)))
+        lists = []
+        for tile in neighbours[number]:
+            positions = []
+            for _ in range(24):
+                x = tile[0] * TILE + rng.uniform(0, 16)
+                y = tile[1] * TILE + rng.uniform(0, 16)
+                positions.append(batch.add(random_splat(rng, x, y, 0.5, 6.0, rng.randrange(30, 256))))
+            lists.append((tile, positions))
+        batch.part(*lists[0][0], lists[0][1])
+        batch.part(*target, entries, continued=(number == 0))
+        batch.part(*lists[1][0], lists[1][1])
+        batch.close(rng)
+    return stream.beats
+
+
+def case_offscreen():
+    rng = random.Random(3)
+    stream = Stream()
+    batch = stream.batch()
+    splats = [
+        gaussian(-3.0, 5.0, isotropic(4), 255, (255, 128, 0)),
+        gaussian(6.0, -3.0, isotropic(3), 230, (0, 200, 255)),
+        gaussian(-3.0, -3.0, covariance(rng, 3, 6), 200, (200, 0, 200)),
+        gaussian(-0.5, -0.5, isotropic(1), 255, (255, 255, 255)),
+        gaussian(-40.0, 12.0, isotropic(20), 180, (40, 220, 40)),
+        gaussian(20.0, -30.0, covariance(rng, 4, 14), 170, (220, 220, 0)),
+        gaussian(-8.0, 24.0, covariance(rng, 2, 8), 210, (90, 30, 200)),
+        Splat(-1024.0, -200.0, (2.0 ** -20, 0.0, 2.0 ** -16), 5000, 128, (30, 60, 250)),
+        Splat(-1024.0, -1024.0, (2.0 ** -20, 0.0, 2.0 ** -20), 5000, 90, (250, 250, 250)),
+        gaussian(-1.0, 40.0, covariance(rng, 1, 4), 255, (255, 0, 0)),
+        gaussian(40.0, -1.0, covariance(rng, 1, 4), 255, (0, 255, 0)),
+        gaussian(-16.0, -16.0, isotropic(8), 255, (0, 0, 255)),
+    ]
+    for _ in range(40):
+        splats.append(random_splat(rng, rng.uniform(-30, 4), rng.uniform(-30, 50), 0.5, 8.0, rng.randrange(60, 256)))
+    positions = [batch.add(splat) for splat in splats]
+    rng.shuffle(positions)
+    ordered_splats = [splats[position] for position in positions]
+    tiles = [(0, 0), (1, 0), (2, 0), (0, 1), (1, 1), (0, 2), (64, 0)]
+    for tile in tiles:
+        batch.part(*tile, covering(ordered_splats, positions, *tile))
+    batch.close()
+    return stream.beats
+
+
+def case_loop():
+    rng = random.Random(4)
+    stream = Stream()
+    batch = stream.batch()
+    row = 5
+    for column in range(8):
+        entries = []
+        for _ in range(24):
+            x = column * TILE + 8 + rng.uniform(-4, 4)
+            y = row * TILE + 8 + rng.uniform(-4, 4)
+            entries.append(batch.add(random_splat(rng, x, y, 10.0, 16.0, rng.randrange(20, 60))))
+        corner = gaussian(column * TILE + 1.5, row * TILE + 1.5, isotropic(0.4), 255, (255, 255, 255))
+        entries.append(batch.add(corner))
+        batch.part(column, row, entries)
+    batch.close()
+    return stream.beats
+
+
+def case_cutoff():
+    rng = random.Random(5)
+    stream = Stream()
+    batch = stream.batch()
+
+    stack_x = 1 * TILE + 5
+    stack_y = 1 * TILE + 7
+    stack = []
+    for opacity in (255, 153, 255, 200, 255):
+        stack.append(batch.add(gaussian(stack_x, stack_y, isotropic(0.6), opacity, (255, 200, 100))))
+    batch.part(1, 1, stack)
+
+    entries = []
+    for _ in range(8):
+        x = 2 * TILE + 8 + rng.uniform(-2, 2)
+        y = 1 * TILE + 8 + rng.uniform(-2, 2)
+        entries.append(batch.add(random_splat(rng, x, y, 30.0, 40.0, 255)))
+    for _ in range(40):
+        x = 2 * TILE + rng.uniform(0, 16)
+        y = 1 * TILE + rng.uniform(0, 16)
+        entries.append(batch.add(random_splat(rng, x, y, 1.0, 6.0, rng.randrange(50, 256))))
+    batch.part(2, 1, entries)
+
+    entries = []
+    for _ in range(80):
+        x = 3 * TILE + rng.uniform(-2, 18)
+        y = 1 * TILE + rng.uniform(-2, 18)
+        entries.append(batch.add(random_splat(rng, x, y, 1.0, 5.0, rng.randrange(200, 256))))
+    batch.part(3, 1, entries)
+    batch.close()
+    return stream.beats
+
+
+def case_errors():
+    rng = random.Random(6)
+    stream = Stream()
+
+    # record overflow and bad entries
+    batch = stream.batch()
+    for _ in range(520):
+        batch.add(random_splat(rng, rng.uniform(0, 64), rng.uniform(0, 16), 0.5, 4.0, rng.randrange(30, 256)))
+    batch.part(0, 0, [511, 3, 7, 510, 0x0205, 500, 12, 40])
+    batch.part(1, 0, rng.sample(range(512), 40))
+    batch.part(2, 0, [0x0200])
+    batch.close(checked=False)
+
+    # bad entries and a stray body beat
+    batch = stream.batch()
+    for _ in range(100):
+        batch.add(random_splat(rng, 64 + rng.uniform(0, 16), rng.uniform(0, 16), 0.5, 4.0, rng.randrange(30, 256)))
+    stray = (BODY, rast_model.body_bits([1, 2, 3, 4, 5, 6, 7, 8]))
+    batch.part(4, 0, [5, 99, 100, 150, 12, 60])
+    batch.close()
+    stream.beats.insert(-1, stray)
+
+    # list overflow in a body, in a first body beat and on a header
+    batch = stream.batch()
+    positions = []
+    for _ in range(140):
+        positions.append(batch.add(random_splat(rng, rng.uniform(0, 96), 32 + rng.uniform(0, 16), 4.0, 20.0, rng.randrange(10, 40))))
+    for column in range(3):
+        batch.part(column, 2, positions[:126])
+    batch.part(3, 2, positions)
+    batch.part(4, 2, positions[:10])
+    batch.part(5, 2, positions[10:12])
+    batch.part(7, 2, positions[12:15])
+    assert batch.words == 3 * 64 + 71 + 6 + 2 + 3
+    batch.close(checked=False)
+
+    # clean batch after the errors
+    batch = stream.batch()
+    positions = [batch.add(random_splat(rng, 96 + rng.uniform(0, 16), 32 + rng.uniform(0, 16), 1.0, 6.0, 200)) for _ in range(10)]
+    batch.part(6, 2, positions)
+    batch.close()
+    return stream.beats
+
+
+def case_workload():
+    rng = random.Random(7)
+    stream = Stream()
+    for rows in (range(4, 8), range(8, 12)):
+        batch = stream.batch()
+        for row in rows:
+            for column in range(4, 12):
+                entries = []
+                for _ in range(8):
+                    x = column * TILE + 7.5 + rng.uniform(-3, 3)
+                    y = row * TILE + 7.5 + rng.uniform(-3, 3)
+                    entries.append(batch.add(random_splat(rng, x, y, 9.0, 14.0, rng.randrange(24, 49))))
+                batch.part(column, row, entries)
+        batch.close()
+    return stream.beats
+
+
+def check_loop(result):
+    for tile, job in zip(result.tiles, result.jobs):
+        last = job.gaussians[-1]
+        for pixel, px, py in tile.centers():
+            blended = last.alpha_at(px, py) >= rast_model.ALPHA_FLOOR
+            assert blended == (pixel % TILE < 4 and pixel // TILE < 4), "last Gaussian must cover subtile 0 only"
+
+
+def check_cutoff(result):
+    stack = result.tiles[0]
+    pixel = 7 * TILE + 5
+    assert stack.done[pixel] and stack.transmittance[pixel] == 262, "stack pixel must stop at T = 262"
+    assert all(result.tiles[1].done), "tile (2, 1) must be fully done"
+
+
+def check_workload(result):
+    for tile in result.tiles:
+        assert tile.blends == TILE * TILE * 8 and tile.cutoffs == 0, "workload tile not fully covered"
+
+
+CASE_BUILDERS = [
+    ("random", case_random, None, 0),
+    ("split", case_split, None, 0),
+    ("offscreen", case_offscreen, None, 0),
+    ("loop", case_loop, check_loop, 0),
+    ("cutoff", case_cutoff, check_cutoff, 0),
+    ("errors", case_errors, None, rast_model.RECORD_OVERFLOW | rast_model.LIST_OVERFLOW | rast_model.BAD_ENTRY),
+    ("workload", case_workload, check_workload, 0),
+]
+
+
+def main():
+    os.makedirs(CASES, exist_ok=True)
+    print(f"{'case':<10} {'beats':>6} {'batches':>7} {'tiles':>5} {'pixel beats':>11} {'blends':>7} {'cutoffs':>7}  errors")
+    for name, build, check, errors in CASE_BUILDERS:
+        beats = build()
+        result = rast_model.Result(beats)
+        assert result.errors == errors, f"{name}: error bits {result.errors:#x}"
+        if check:
+            check(result)
+        rast_model.write_beats(os.path.join(CASES, name + ".beats.hex"), beats)
+        rast_model.write_pixels(os.path.join(CASES, name + ".pixels.hex"), result.pixel_beats)
+        blends = sum(tile.blends for tile in result.tiles)
+        cutoffs = sum(tile.cutoffs for tile in result.tiles)
+        print(f"{name:<10} {len(beats):>6} {result.batches:>7} {len(result.tiles):>5} {len(result.pixel_beats):>11} "
+              f"{blends:>7} {cutoffs:>7}  {' '.join(result.error_names())}")
+
+
+if __name__ == "__main__":
+    main()

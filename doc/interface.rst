@@ -421,17 +421,17 @@ Scan
      - in
      - shift enable; 0 in functional mode
    * - ``scan_in``
-     - 31
+     - 40
      - in
      - chain inputs
    * - ``scan_out``
-     - 31
+     - 40
      - out
      - chain outputs
 
-Chains 0 to 23 run through the engines, six each (engine e holds chains 6e
-to 6e+5). Chains 24 to 29 hold the top's ``clk`` flip-flops and chain 30 its
-``hclk`` flip-flops. Shift runs at 100 MHz on both clocks. Every chain
-inverts: the chain output is the complement of the bit that entered it when the
-chain has an odd number of flip-flops. The RTL ties ``scan_out`` to 0; the
-chains exist from the scan stitch of the layout on.
+The chain count follows the synthesized flip-flop count, so that no chain
+holds more than 1,500 flip-flops. Chains 0 to 31 run through the engines,
+eight each (engine e holds chains 8e to 8e+7). Chains 32 to 38 hold the top's
+``clk`` flip-flops and chain 39 its ``hclk`` flip-flops. Shift runs at
+100 MHz on both clocks. The RTL ties the top's own ``scan_out`` bits to 0,
+and the chains exist from the scan stitch of the layout on.

@@ -193,7 +193,8 @@ part but the last. Every part of a tile goes to the engine that holds it,
 which keeps the tile's partial results and drains the tile only after its
 last part. The sort engine sends no other list for that tile until the last
 part has been sent. Within a tile, Gaussians are composited in entry order,
-first part first. A tile with no entries is drained as transparent pixels.
+first part first. A tile whose entries blend no pixel is drained as
+transparent pixels.
 
 When every pixel of a tile is done (transmittance below the cutoff), the
 remaining entries of the tile are skipped. Their results would not change.
@@ -343,7 +344,8 @@ Registers
      - RW1C
      - 0
      - ``[0]`` BATCH_DONE: a batch has been broadcast to the engines;
-       ``[1]`` ERROR: a bit of the ERROR register was set
+       ``[1]`` ERROR: an error was flagged in the core, whether or not its
+       ERROR bit was already set
    * - 0x010
      - IRQ_ENABLE
      - RW
@@ -372,7 +374,8 @@ one ``hclk`` cycle after that term changes.
 
 The core registers (ERROR, BATCHES, TILES) live in the ``clk`` domain. The
 fabric side keeps a copy of them that is refreshed continuously, a few cycles
-of either clock behind, and reads return that copy. A write of ones to ERROR
+of either clock behind, and reads return that copy. A read of ERROR just after
+a write that clears it can still return the old bits. A write of ones to ERROR
 is sent to the core and clears those bits there. When an error is flagged in
 the same core cycle as the clear arrives, the bit stays set. In IRQ_STATUS,
 when a core event and a write of 1 to the same bit meet in one ``hclk`` cycle,
@@ -404,7 +407,14 @@ Resets of one domain
        IRQ_STATUS bits in the first cycles after ``hresetn`` rises.
 
 In both cases the other domain sees a synchronized level of the reset, so no
-port accepts a transfer while the logic behind it is in reset.
+port accepts a transfer while the logic behind it is in reset. Each domain
+holds its reset notice until the other has seen it, so even a one-cycle core
+reset is seen on the fabric side. STATUS.CORE_RESET rises a few ``hclk``
+cycles after the core reset takes effect and falls about seven ``hclk``
+cycles after it ends, and the core registers answer ERROR for that whole
+time. An ERROR clear still crossing when ``hresetn`` falls is lost, and a core
+event that crosses within a few cycles before ``hresetn`` falls can raise its
+IRQ_STATUS bit again after the reset.
 
 Scan
 ----

@@ -1,0 +1,135 @@
+module rast_pixwr (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              scan_en,
+  input  logic [3:0]        drn_valid,
+  input  logic [3:0][18:0]  drn_addr,
+  input  logic [3:0][255:0] drn_data,
+  input  logic [3:0]        drn_last,
+  output logic [3:0]        drn_ready,
+  output logic              px_valid,
+  output logic [18:0]       px_addr,
+  output logic [255:0]      px_data,
+  input  logic              px_ready,
+  output logic [31:0]       tiles,
+  output logic              busy
+);
+
+  // skid per engine
+  logic [3:0]        skid_valid;
+  logic [3:0][275:0] skid_head;
+  logic [3:0]        skid_pop;
+
+  for (genvar engine = 0; engine < 4; engine++) begin : g_skid
+    rast_drain_skid u_skid (
+      .clk        (clk),
+      .rst        (rst),
+      .scan_en    (scan_en),
+      .drn_valid  (drn_valid[engine]),
+      .drn_addr   (drn_addr[engine]),
+      .drn_data   (drn_data[engine]),
+      .drn_last   (drn_last[engine]),
+      .drn_ready  (drn_ready[engine]),
+      .head_valid (skid_valid[engine]),
+      .head       (skid_head[engine]),
+      .pop        (skid_pop[engine])
+    );
+  end
+
+  // first level: engine0 with engine2 under the west engines, engine1 with
+  // engine3 under the east ones
+  logic [1:0]        merge_valid;
+  logic [1:0][275:0] merge_head;
+  logic [1:0]        merge_pop;
+
+  for (genvar side = 0; side < 2; side++) begin : g_merge
+    rast_drain_merge u_merge (
+      .clk       (clk),
+      .rst       (rst),
+      .scan_en   (scan_en),
+      .in_valid  ({skid_valid[side + 2], skid_valid[side]}),
+      .in_head   ({skid_head[side + 2], skid_head[side]}),
+      .in_pop    ({skid_pop[side + 2], skid_pop[side]}),
+      .out_valid (merge_valid[side]),
+      .out_head  (merge_head[side]),
+      .out_pop   (merge_pop[side])
+    );
+  end
+
+  // final level and output stage
+  logic         locked;
+  logic         locked_side;
+  logic         last_served;
+  logic         pick;
+  logic         load;
+  logic         move;
+  logic         px_valid_reg;
+  logic         px_last;
+  logic [275:0] source;
+
+  always_comb begin
+    if (locked)
+      pick = locked_side;
+    else if (merge_valid == 2'b11)
+      pick = !last_served;
+    else
+      pick = merge_valid[1];
+  end
+
+  assign source = merge_head[pick];
+
+  // px_ready drives the load enable of the output stage in the same cycle
+  assign load = px_ready || !px_valid_reg;
+  assign move = load && merge_valid[pick];
+  assign merge_pop = move ? 2'b01 << pick : 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      px_valid_reg <= 1'b0;
+      locked <= 1'b0;
+      locked_side <= 1'b0;
+      last_served <= 1'b1;
+    end else begin
+      if (load)
+        px_valid_reg <= merge_valid[pick];
+      if (move) begin
+        locked <= !source[275];
+        locked_side <= pick;
+        if (source[275])
+          last_served <= pick;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      px_last <= source[275];
+      px_addr <= source[274:256];
+      px_data <= source[255:0];
+    end
+  end
+
+  // the synchronized reset also masks px_valid, so that it is 0 from the
+  // cycle in which the core reset is asserted, not one cycle later
+  assign px_valid = px_valid_reg && !rst;
+
+  // drained tiles
+  logic tile_sent;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      tile_sent <= 1'b0;
+    else
+      tile_sent <= px_valid_reg && px_ready && px_last;
+  end
+
+  rast_event_count u_tiles (
+    .clk       (clk),
+    .rst       (rst),
+    .increment (tile_sent),
+    .count     (tiles)
+  );
+
+  assign busy = drn_valid != 4'd0 || skid_valid != 4'd0 || merge_valid != 2'd0 || px_valid_reg;
+
+endmodule

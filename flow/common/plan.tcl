@@ -1,0 +1,66 @@
+set row_height 0.270
+set site_width 0.054
+
+# engine
+set engine_utilization(a) 0.50
+set engine_utilization(b) 0.55
+set engine_margin_rows 4
+set engine_margin_sites 20
+set engine_macro_master fakeregfile_*
+set engine_macro_halo 1.08
+set engine_pin_layer M5
+set engine_layers {M1 M6}
+set engine_supply_pin_layer M6
+
+# Engine outputs drive wires that cross a whole engine at the top level, so
+# each gets a strong buffer at its pin.
+set engine_output_buffer BUFx6f_ASAP7_75t_L
+
+# top level
+set hub_width 90.0
+set hub_cut 10.0
+set strip_rows 60
+set channel_rows 37
+set channel_sites 185
+set north_cut_share 0.05
+set top_layers {M1 M7}
+set top_macro_halo 1.08
+set engine_orientation {u_engine0 MX u_engine1 R180 u_engine2 R0 u_engine3 MY}
+set parambuf_master fakeram_256x128
+set tilelist_master fakeram7_256x32
+set west_pin_layer M4
+set north_pin_layer M5
+set south_pin_layer M5
+set over_engine_pin_layer M7
+set px_span 40.0
+set west_pin_share 0.5
+set pin_edge_margin 2.0
+set hub_bands {intake 0.15 spine 0.55 dispatch 0.2 gap 0.1}
+# top-level straps on M7, which the pins over the engines keep clear of
+set m7_strap {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
+
+# pixel writer in the south strip: each column's skids and first merge under
+# its southern engine, the rest at the foot of the vertical channel
+set strip_regions {
+  west {u_pixwr.g_skid\\[0\\].* u_pixwr.g_skid\\[2\\].* u_pixwr.g_merge\\[0\\].*}
+  east {u_pixwr.g_skid\\[1\\].* u_pixwr.g_skid\\[3\\].* u_pixwr.g_merge\\[1\\].*}
+  middle {u_pixwr.*}
+}
+set strip_middle 50.0
+
+set pin_sides {
+  west  {gl_*}
+  south {px_* clk rst_n}
+  north {h* irq scan_*}
+  east  {}
+}
+
+# Scan chains follow the ports: each engine's own in engine order, then the
+# top level's clk chains and, last, its hclk chains.
+set chain_limit 1500
+set hclk_chains 1
+
+# taps: the stock spacing, and the reach that the row fill holds every point
+# to, 3 um inside the kit's rule of 30 um
+set tap_distance 25.0
+set tap_reach 27.0

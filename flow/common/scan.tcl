@@ -1,0 +1,395 @@
+proc scan_twin {master_name} {
+  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} $master_name -> drive vt]} {
+    return SDFHx${drive}_ASAP7_75t_$vt
+  }
+  return ""
+}
+
+proc is_scan_flop {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+proc single_input_cell {inst} {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    }
+  }
+  return [expr {$inputs == 1 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]}]
+}
+
+proc input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# the port or register that a clock pin is fed from, through buffers and clock gates
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[single_input_cell $inst]} {
+      set net [[input_iterm $inst] getNet]
+    } else {
+      return [$inst getName]
+    }
+  }
+  return ""
+}
+
+# a register or port behind buffers and inverters
+proc logic_source {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {[single_input_cell $inst]} {
+      set net [[input_iterm $inst] getNet]
+    } elseif {[$inst isBlock] == 0 && [[$inst getMaster] isSequential]} {
+      return [list register $inst]
+    } else {
+      return {}
+    }
+  }
+  return {}
+}
+
+# inputs that a net reaches through buffers and inverters
+proc logic_loads {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    if {[llength [$current getBTerms]] > 0} {
+      lappend loads port
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[single_input_cell $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
+}
+
+# First stages of two-register synchronizers: a register that samples a port
+# or a register of another clock and feeds only the data input of one register
+# of its own clock.
+proc synchronizer_first_stages {flops domain_of} {
+  set first {}
+  foreach inst $flops {
+    set source [logic_source [[$inst findITerm D] getNet]]
+    if {[llength $source] == 0} {
+      continue
+    }
+    lassign $source kind from
+    if {$kind eq "port"} {
+      if {$from eq [dict get $domain_of $inst]} {
+        continue
+      }
+    } elseif {[dict exists $domain_of $from] && [dict get $domain_of $from] eq [dict get $domain_of $inst]} {
+      continue
+    }
+    set out [[$inst findITerm QN] getNet]
+    if {$out eq "NULL"} {
+      continue
+    }
+    set loads [logic_loads $out]
+    if {[llength $loads] != 1 || [lindex $loads 0] eq "port"} {
+      continue
+    }
+    set load [lindex $loads 0]
+    set next [$load getInst]
+    if {[[$load getMTerm] getName] eq "D" && [dict exists $domain_of $next]
+        && [dict get $domain_of $next] eq [dict get $domain_of $inst]} {
+      lappend first $inst
+    }
+  }
+  return $first
+}
+
+proc replace_master {block inst master} {
+  set name [$inst getName]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] + [$iterm isOutputSignal] > 0} {
+      lappend connections [[$iterm getMTerm] getName] $net
+    }
+  }
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
+  set status [$inst getPlacementStatus]
+  set group [$inst getGroup]
+  odb::dbInst_destroy $inst
+  set twin [odb::dbInst_create $block $master $name]
+  foreach {pin net} $connections {
+    [$twin findITerm $pin] connect $net
+  }
+  $twin setOrient $orient
+  $twin setLocation {*}$location
+  $twin setPlacementStatus $status
+  if {$group ne "NULL"} {
+    $group addInst $twin
+  }
+  return $twin
+}
+
+# swap every register for its scan twin, with the scan enable joined
+proc scan_swap {block scan_enable} {
+  set enable [[$block findBTerm $scan_enable] getNet]
+  set swapped 0
+  set others {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} {
+      continue
+    }
+    set name [$master getName]
+    if {[string match ICG* $name] || [string match SDFH* $name]} {
+      continue
+    }
+    set twin [scan_twin $name]
+    if {$twin eq ""} {
+      lappend others "[$inst getName] ($name)"
+      continue
+    }
+    set new [replace_master $block $inst [find_master $twin]]
+    [$new findITerm SE] connect $enable
+    incr swapped
+  }
+  if {[llength $others] > 0} {
+    error "registers without a scan twin: [lrange $others 0 9]"
+  }
+  return $swapped
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc bterm_center {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Order a strip of registers as a U: out from the pin edge on its left half
+# and back on its right half, in bands of rows taken as a serpentine.
+proc u_order {flops toward_north band} {
+  set items {}
+  foreach inst $flops {
+    lappend items [list $inst {*}[inst_center $inst]]
+  }
+  set items [lsort -integer -index 1 $items]
+  set half [expr {[llength $items] / 2}]
+  set order {}
+  foreach part [list [lrange $items 0 [expr {$half - 1}]] [lrange $items $half end]] outward {1 0} {
+    set rising [expr {$toward_north == $outward}]
+    set bands [dict create]
+    foreach item $part {
+      dict lappend bands [expr {[lindex $item 2] / $band}] $item
+    }
+    set keys [lsort -integer [dict keys $bands]]
+    if {!$rising} {
+      set keys [lreverse $keys]
+    }
+    set left_to_right [expr {$outward}]
+    foreach key $keys {
+      set row [lsort -integer -index 1 [dict get $bands $key]]
+      if {!$left_to_right} {
+        set row [lreverse $row]
+      }
+      foreach item $row {
+        lappend order [lindex $item 0]
+      }
+      set left_to_right [expr {!$left_to_right}]
+    }
+  }
+  return $order
+}
+
+# remove the cells that drove only this net, such as a tie and its buffer
+proc remove_dead_driver {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver [net_driver $net]
+  if {[llength [$net getITerms]] > ($driver ne "NULL")} {
+    return
+  }
+  if {$driver eq "NULL"} {
+    odb::dbNet_destroy $net
+    return
+  }
+  set inst [$driver getInst]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+      return
+    }
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_dead_driver $input
+  }
+}
+
+proc connect_output {block bterm net} {
+  set old [$bterm getNet]
+  if {$old eq $net} {
+    return
+  }
+  $bterm disconnect
+  if {$old ne "NULL"} {
+    remove_dead_driver $old
+  }
+  $bterm connect $net
+}
+
+proc output_net {block inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Stitch registers into chains between the given port pairs, by location.
+# Strips of equal count are cut left to right and given to the port pairs in
+# the order of their pins along the edge; each chain ends at whichever end of
+# its strip lies nearer its output pin.
+proc scan_stitch {block flops ports avoid_last} {
+  set chains [llength $ports]
+  set count [llength $flops]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+
+  set pairs {}
+  foreach pair $ports {
+    lassign $pair in out
+    set bterm [$block findBTerm $in]
+    lappend pairs [list $in $out {*}[bterm_center $bterm]]
+  }
+  set pairs [lsort -integer -index 2 $pairs]
+  set toward_north [expr {[lindex $pairs 0 3] < $middle}]
+
+  set items {}
+  foreach inst $flops {
+    lappend items [list $inst {*}[inst_center $inst]]
+  }
+  set items [lsort -integer -index 1 $items]
+  set lengths {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $count / $chains}]
+    set last [expr {($chain + 1) * $count / $chains - 1}]
+    set strip {}
+    foreach item [lrange $items $first $last] {
+      lappend strip [lindex $item 0]
+    }
+    set order [u_order $strip $toward_north [expr {5 * $dbu}]]
+    lassign [lindex $pairs $chain] in out
+    lassign [bterm_center [$block findBTerm $out]] out_x out_y
+    lassign [inst_center [lindex $order 0]] head_x head_y
+    lassign [inst_center [lindex $order end]] tail_x tail_y
+    if {abs($head_x - $out_x) + abs($head_y - $out_y) < abs($tail_x - $out_x) + abs($tail_y - $out_y)} {
+      set order [lreverse $order]
+    }
+    if {[llength $order] > 1 && [lsearch -exact $avoid_last [lindex $order end]] >= 0} {
+      set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    }
+
+    set port [$block findBTerm $in]
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block $in]
+      $port connect $net
+    }
+    foreach inst $order {
+      [$inst findITerm SI] connect $net
+      set net [output_net $block $inst QN]
+    }
+    connect_output $block [$block findBTerm $out] $net
+    lappend lengths [llength $order]
+  }
+  return $lengths
+}
+
+
+# Port indices of the chains at the top level: each engine's in engine order,
+# as many as an engine has scan inputs, then the top level's clk chains and
+# its hclk chains last.
+proc chain_plan {block engines hclk_count} {
+  set per_engine 0
+  foreach mterm [[[$block findInst [lindex $engines 0]] getMaster] getMTerms] {
+    if {[string match {scan_in*} [$mterm getName]]} {
+      incr per_engine
+    }
+  }
+  set total [llength [ports_matching $block {scan_in*}]]
+  set plan [dict create]
+  set index 0
+  foreach engine [lsort -dictionary $engines] {
+    dict set plan $engine [list $index $per_engine]
+    incr index $per_engine
+  }
+  set own {}
+  for {} {$index < $total} {incr index} {
+    lappend own $index
+  }
+  dict set plan clk [lrange $own 0 end-$hclk_count]
+  dict set plan hclk [lrange $own end-[expr {$hclk_count - 1}] end]
+  return $plan
+}

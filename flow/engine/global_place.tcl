@@ -1,0 +1,15 @@
+source [file dirname [info script]]/../common/stage.tcl
+
+read_db $results/scan.odb
+read_kit_libs
+kit_setup
+read_constraints $::env(SDC)
+set block [ord::get_db_block]
+
+set_routing_layers -signal M2-[lindex $engine_layers 1] -clock M4-[lindex $engine_layers 1]
+buffer_ports -outputs -buffer_cell $engine_output_buffer
+global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+
+check_macros $block
+check_supplies $block 0
+save_stage global_place

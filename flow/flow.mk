@@ -1,0 +1,113 @@
+ENGINE_NETLIST ?= $(ENGINE_BUILD)/synth.v
+ENGINE_SDC ?= $(ENGINE_BUILD)/synth.sdc
+TOP_NETLIST ?= $(TOP_BUILD)/synth.v
+TOP_SDC ?= $(TOP_BUILD)/synth.sdc
+FLOW_COMMON := $(wildcard flow/common/*.tcl)
+CORNERS := SS TT FF
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit
+
+# one stage of a level: $(call stage,level,stage,layout folder,netlist,sdc,more environment)
+define stage
+	mkdir -p $(3)
+	REV=$(REV) RESULTS=$(3) NETLIST=$(4) SDC=$(5) $(6) $(PNR) flow/$(1)/$(2).tcl > $(3)/$(2).log 2>&1 \
+	    || (tail -30 $(3)/$(2).log; exit 1)
+endef
+
+# engine
+engine_stage = $(call stage,engine,$(1),$(ENGINE_LAYOUT),$(ENGINE_NETLIST),$(ENGINE_SDC),$(2))
+
+$(ENGINE_LAYOUT)/floorplan.odb: flow/engine/floorplan.tcl $(FLOW_COMMON) $(ENGINE_NETLIST)
+	$(call engine_stage,floorplan)
+
+$(ENGINE_LAYOUT)/pdn.odb: flow/engine/pdn.tcl $(ENGINE_LAYOUT)/floorplan.odb
+	$(call engine_stage,pdn)
+
+$(ENGINE_LAYOUT)/scan.odb: flow/engine/scan.tcl $(ENGINE_LAYOUT)/pdn.odb
+	$(call engine_stage,scan)
+
+$(ENGINE_LAYOUT)/global_place.odb: flow/engine/global_place.tcl $(ENGINE_LAYOUT)/scan.odb $(ENGINE_SDC)
+	$(call engine_stage,global_place)
+
+$(ENGINE_LAYOUT)/stitch.odb: flow/engine/stitch.tcl $(ENGINE_LAYOUT)/global_place.odb
+	$(call engine_stage,stitch)
+
+$(ENGINE_LAYOUT)/placed.odb: flow/engine/place.tcl $(ENGINE_LAYOUT)/stitch.odb
+	$(call engine_stage,place)
+
+$(ENGINE_LAYOUT)/rast_engine.lef: flow/engine/abstract.tcl $(ENGINE_LAYOUT)/placed.odb
+	$(call engine_stage,abstract)
+
+$(ENGINE_LAYOUT)/rast_engine_%.lib: flow/engine/timing_model.tcl $(ENGINE_LAYOUT)/placed.odb
+	$(call stage,engine,timing_model,$(ENGINE_LAYOUT),$(ENGINE_NETLIST),$(ENGINE_SDC),CORNER=$*)
+	mv $(ENGINE_LAYOUT)/timing_model.log $(ENGINE_LAYOUT)/timing_model_$*.log
+
+ENGINE_VIEWS := $(ENGINE_LAYOUT)/rast_engine.lef $(foreach corner,$(CORNERS),$(ENGINE_LAYOUT)/rast_engine_$(corner).lib)
+
+floorplan-engine: $(ENGINE_LAYOUT)/pdn.odb
+stitch-engine: $(ENGINE_LAYOUT)/stitch.odb
+place-engine: $(ENGINE_LAYOUT)/placed.odb
+views-engine: $(ENGINE_VIEWS)
+
+# top level
+top_stage = $(call stage,top,$(1),$(TOP_LAYOUT),$(TOP_NETLIST),$(TOP_SDC),ENGINE_RESULTS=$(ENGINE_LAYOUT) $(2))
+
+$(TOP_LAYOUT)/floorplan.odb: flow/top/floorplan.tcl $(FLOW_COMMON) $(TOP_NETLIST) $(ENGINE_VIEWS)
+	$(call top_stage,floorplan)
+
+$(TOP_LAYOUT)/pdn.odb: flow/top/pdn.tcl $(TOP_LAYOUT)/floorplan.odb
+	$(call top_stage,pdn)
+
+$(TOP_LAYOUT)/scan.odb: flow/top/scan.tcl $(TOP_LAYOUT)/pdn.odb
+	$(call top_stage,scan)
+
+$(TOP_LAYOUT)/global_place.odb: flow/top/global_place.tcl $(TOP_LAYOUT)/scan.odb $(TOP_SDC)
+	$(call top_stage,global_place)
+
+$(TOP_LAYOUT)/stitch.odb: flow/top/stitch.tcl $(TOP_LAYOUT)/global_place.odb
+	$(call top_stage,stitch)
+
+$(TOP_LAYOUT)/placed.odb: flow/top/place.tcl $(TOP_LAYOUT)/stitch.odb
+	$(call top_stage,place)
+
+floorplan-top: $(TOP_LAYOUT)/pdn.odb
+stitch-top: $(TOP_LAYOUT)/stitch.odb
+place-top: $(TOP_LAYOUT)/placed.odb
+
+layout: place-engine views-engine place-top
+
+# pictures of revision a
+runs/$(ENGINE)_placed.png: flow/picture.tcl $(ENGINE_LAYOUT)/placed.odb
+	DEF=$(ENGINE_LAYOUT)/placed.def IMAGE=$@ $(PICTURE) flow/picture.tcl > $(ENGINE_LAYOUT)/picture.log 2>&1 \
+	    || (tail -20 $(ENGINE_LAYOUT)/picture.log; exit 1)
+
+runs/$(TOP)_placed.png: flow/picture.tcl $(TOP_LAYOUT)/placed.odb
+	DEF=$(TOP_LAYOUT)/placed.def LEFS=$(ENGINE_LAYOUT)/rast_engine.lef IMAGE=$@ $(PICTURE) flow/picture.tcl \
+	    > $(TOP_LAYOUT)/picture.log 2>&1 || (tail -20 $(TOP_LAYOUT)/picture.log; exit 1)
+
+pictures: runs/$(ENGINE)_placed.png runs/$(TOP)_placed.png
+
+# floorplan and scan targets on the placed levels, and a fixture that must fail
+check-floorplan: $(ENGINE_LAYOUT)/placed.odb $(TOP_LAYOUT)/placed.odb
+	tclsh flow/check_floorplan.tcl $(REV) $(ENGINE_LAYOUT) $(TOP_LAYOUT)
+	! tclsh flow/check_floorplan.tcl $(REV) $(ENGINE_LAYOUT) $(TOP_LAYOUT) tests/cases/floorplan_pin_east.def \
+	    > $(TOP_LAYOUT)/check_fixture.log 2>&1
+	grep -q "east edge" $(TOP_LAYOUT)/check_fixture.log
+
+# sign-off's early checks on each placed level
+early-engine-placed: $(ENGINE_LAYOUT)/placed.odb
+	signoff run signoff/$(ENGINE).toml --early $(ENGINE_LAYOUT)/placed.def -D rev=$(REV)
+
+early-top-placed: $(TOP_LAYOUT)/placed.odb $(ENGINE_VIEWS)
+	signoff run signoff/$(TOP).toml --early $(TOP_LAYOUT)/placed.def -D rev=$(REV)
+
+# The layout is built first; equivalence and the early checks then run side
+# by side, which keeps the whole within about 20 minutes.
+ci:
+	$(MAKE) check
+	$(MAKE) synth
+	$(MAKE) place-engine views-engine place-top
+	$(MAKE) -j3 eqcheck-engine-placed early-engine-placed early-top-placed
+	$(MAKE) check-floorplan
+
+.PHONY: floorplan-engine stitch-engine place-engine views-engine floorplan-top stitch-top place-top \
+	layout pictures check-floorplan early-engine-placed early-top-placed ci

@@ -1,0 +1,228 @@
+source [file dirname [info script]]/../common/stage.tcl
+
+set engine_results $::env(ENGINE_RESULTS)
+source $engine_results/geometry.tcl
+set size [dict get $geometry $rev]
+set first [dict get $geometry a]
+puts "top sizes, revision $rev: $size"
+
+suppress_message PPL 70
+read_kit_lefs [list $parambuf_master $tilelist_master] [list $engine_results/rast_engine.lef]
+read_kit_libs [list $engine_results/rast_engine_SS.lib]
+kit_macro_libs [list $parambuf_master $tilelist_master]
+read_verilog $::env(NETLIST)
+link_design scrubbird_rast
+kit_setup
+set block [ord::get_db_block]
+
+proc instances_of {block pattern} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc macro_size {block name} {
+  set master [[$block findInst $name] getMaster]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+proc place_fixed {name x y orient} {
+  place_macro -macro_name $name -location [list [um $x] [um $y]] -orientation $orient -exact
+  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
+
+# die and rows
+set width [dict get $size die_w]
+set height [dict get $size die_h]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+kit_tracks
+
+# Engines in a 2 x 2 array east of the hub, above the south strip, with the
+# horizontal channel between the rows and the vertical one between the
+# columns. Each engine's pin edge faces the horizontal channel.
+set hub [dict get $size hub_w]
+set engine_w [dict get $size engine_w]
+set engine_h [dict get $size engine_h]
+set strip [dict get $size strip_h]
+set channel_h [dict get $size channel_h]
+set channel_w [dict get $size channel_w]
+set engines [instances_of $block rast_engine]
+if {[lsort [dict keys $engine_orientation]] ne [lsort $engines]} {
+  error "engine instances $engines differ from the plan"
+}
+set east_x [expr {$hub + $engine_w + $channel_w}]
+set north_y [expr {$strip + $engine_h + $channel_h}]
+set corners [dict create u_engine0 [list $hub $strip] u_engine1 [list $east_x $strip] \
+  u_engine2 [list $hub $north_y] u_engine3 [list $east_x $north_y]]
+foreach name $engines {
+  place_fixed $name {*}[dict get $corners $name] [dict get $engine_orientation $name]
+}
+
+# Hub from west to east: the intake band, a column of two parameter buffer
+# macros with pins east, the logic spine, a second column with pins west, the
+# dispatcher band and the two tile-list macros, one on each side of the
+# channel mouth with pins west.
+set parambuf [instances_of $block $parambuf_master]
+set tilelist [instances_of $block $tilelist_master]
+if {[llength $parambuf] != 4 || [llength $tilelist] != 2} {
+  error "hub macros differ from the plan: $parambuf $tilelist"
+}
+lassign [macro_size $block [lindex $parambuf 0]] parambuf_w parambuf_h
+lassign [macro_size $block [lindex $tilelist 0]] tilelist_w tilelist_h
+set free [expr {$hub - 2 * $parambuf_w - $tilelist_w}]
+set band [dict create]
+foreach {name share} $hub_bands {
+  dict set band $name [snap_track [expr {$share * $free}] 0 $site_width]
+}
+set west_x [dict get $band intake]
+set east_column_x [expr {$west_x + $parambuf_w + [dict get $band spine]}]
+set tilelist_x [expr {$east_column_x + $parambuf_w + [dict get $band dispatch]}]
+foreach name $parambuf x [list $west_x $west_x $east_column_x $east_column_x] \
+    y [list 0 $parambuf_h 0 $parambuf_h] orient {MY MY R0 R0} {
+  place_fixed $name $x $y $orient
+}
+set channel_y [dict get $size channel_y]
+place_fixed [lindex $tilelist 0] $tilelist_x [expr {$channel_y - $tilelist_h}] R0
+place_fixed [lindex $tilelist 1] $tilelist_x [expr {$channel_y + $channel_h}] R0
+if {2 * $parambuf_h > $height} {
+  error "parameter buffer columns do not fit the die height $height"
+}
+
+# rows and taps
+cut_rows -halo_width_x $top_macro_halo -halo_width_y $top_macro_halo
+place_tapcells -master TAPCELL_ASAP7_75t_L -distance $tap_distance
+puts "taps added by row: [fill_taps $block TAPCELL_ASAP7_75t_L $tap_reach]"
+
+# Pins. West, south and east pins take the positions of revision a in both
+# revisions. North pins keep their places along the edge, which lies lower in
+# revision b: the AHB-Lite pins within the narrower hub of revision b, and the
+# scan pins over the engines on M7, clear of the straps. Each engine's chains
+# end above its column and the top level's own chains are spread among them,
+# so that no chain end is far from its pin.
+set west [ports_matching $block [dict get $pin_sides west]]
+set south [ports_matching $block [dict get $pin_sides south]]
+set ahb [ports_matching $block {h* irq scan_en}]
+set scan {}
+foreach in [ports_matching $block {scan_in*}] out [ports_matching $block {scan_out*}] {
+  regexp {\[([0-9]+)\]} $in -> index
+  dict set scan $index [list $in $out]
+}
+if {[llength $west] + [llength $south] + [llength $ahb] + 2 * [dict size $scan] != [llength [ports_matching $block *]]} {
+  error "top-level ports outside the pin plan"
+}
+
+set first_h [dict get $first die_h]
+set span [expr {$west_pin_share * $first_h}]
+place_edge_pins [interleave [list [ports_matching $block {gl_data*}] [ports_matching $block {gl_valid gl_kind* gl_credit}]]] \
+  $west_pin_layer west [expr {($first_h - $span) / 2}] [expr {($first_h + $span) / 2}] 0
+
+set middle [expr {[dict get $first vchannel_x] + [dict get $first channel_w] / 2}]
+place_edge_pins [interleave [list [ports_matching $block {px_data*}] [ports_matching $block {px_addr* px_valid px_ready}]]] \
+  $south_pin_layer south [expr {$middle - $px_span / 2}] [expr {$middle + $px_span / 2}] 0
+place_edge_pins {clk rst_n} $south_pin_layer south $pin_edge_margin [expr {$pin_edge_margin + 2}] 0
+
+set chains [chain_plan $block $engines $hclk_chains]
+set hub_pins [interleave [list [ports_matching $block {hwdata*}] [ports_matching $block {hrdata*}] \
+  [ports_matching $block {hsel haddr* htrans* hwrite hsize* hburst* hprot* hready hreadyout hresp irq hclk hresetn scan_en}]]]
+foreach index [dict get $chains hclk] {
+  lappend hub_pins {*}[dict get $scan $index]
+}
+place_edge_pins $hub_pins $north_pin_layer north $pin_edge_margin [expr {[dict get $geometry b hub_w] - $pin_edge_margin}] $height
+
+set columns {{} {}}
+foreach engine $engines {
+  regexp {[0-9]+$} $engine number
+  lassign [dict get $chains $engine] start count
+  set pairs {}
+  for {set index $start} {$index < $start + $count} {incr index} {
+    lappend pairs [dict get $scan $index]
+  }
+  set column [expr {$number % 2}]
+  lset columns $column [concat [lindex $columns $column] [list $pairs]]
+}
+set own {}
+foreach index [dict get $chains clk] {
+  lappend own [dict get $scan $index]
+}
+set engine_pairs [concat [interleave [lindex $columns 0]] [interleave [lindex $columns 1]]]
+set over [expr {[dict get $first hub_w] + $pin_edge_margin}]
+set die_w [dict get $first die_w]
+place_edge_pins [interleave [list $engine_pairs $own]] $over_engine_pin_layer north \
+  $over [expr {$die_w - $pin_edge_margin}] $height [strap_keepouts $m7_strap $over $die_w]
+if {![all_pins_placed]} {
+  error "top-level pins left unplaced"
+}
+
+# Pixel writer regions in the south strip. The netlist names registers
+# alone, so each region also takes the logic in the fan-in of its registers
+# back to the next register or port.
+proc region_logic {registers taken} {
+  upvar $taken seen
+  set cone {}
+  set stack $registers
+  while {[llength $stack] > 0} {
+    set stack [lassign $stack current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [net_driver [$iterm getNet]]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set source [$driver getInst]
+      set master [$source getMaster]
+      if {[$master isBlock] || [$master isSequential] || [dict exists $seen [$source getName]]} {
+        continue
+      }
+      dict set seen [$source getName] 1
+      lappend cone $source
+      lappend stack $source
+    }
+  }
+  return $cone
+}
+
+set strip [dict get $size strip_h]
+set middle_x [expr {[dict get $size vchannel_x] + $channel_w / 2}]
+set boxes [dict create \
+  west [list $hub 0 [expr {$middle_x - $strip_middle / 2}] $strip] \
+  middle [list [expr {$middle_x - $strip_middle / 2}] 0 [expr {$middle_x + $strip_middle / 2}] $strip] \
+  east [list [expr {$middle_x + $strip_middle / 2}] 0 $width $strip]]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set taken [dict create]
+foreach {name patterns} $strip_regions {
+  set region [odb::dbRegion_create $block strip_$name]
+  lassign [dict get $boxes $name] x0 y0 x1 y1
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region strip_$name]
+  set registers {}
+  foreach inst [$block getInsts] {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $taken [$inst getName]]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} {
+        $group addInst $inst
+        dict set taken [$inst getName] 1
+        lappend registers $inst
+        break
+      }
+    }
+  }
+  set logic [region_logic $registers taken]
+  foreach inst $logic {
+    $group addInst $inst
+  }
+  puts "region strip_$name: [llength $registers] registers, [llength $logic] cells of their logic"
+}
+
+save_stage floorplan

@@ -1,0 +1,47 @@
+source [file dirname [info script]]/../common/stage.tcl
+
+read_db $results/floorplan.odb
+set block [ord::get_db_block]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Rails and an M5 and M6 mesh where the top level has cells, M7 straps over
+# everything, engines included, and M8 and M9 for power alone. The M9 straps
+# of each net lie 40 um apart, so that the feed points form a 40 um grid.
+define_pdn_grid -name core
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width [dict get $m7_strap width] -spacing [dict get $m7_strap spacing] \
+  -pitch [dict get $m7_strap pitch] -offset [dict get $m7_strap offset]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 10.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# memories take their M4 rails up to the M5 straps, engines their M6 pins to M7
+set memories {}
+set engines {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "rast_engine"} {
+    lappend engines $master
+  } elseif {[[$inst getMaster] isBlock]} {
+    lappend memories $master
+  }
+}
+define_pdn_grid -name memories -macro -cells [lsort -unique $memories] -halo [lrepeat 4 $top_macro_halo]
+add_pdn_connect -grid memories -layers {M4 M5}
+define_pdn_grid -name engines -macro -cells [lsort -unique $engines]
+add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen -dont_add_pins
+save_stage pdn

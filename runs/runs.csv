@@ -1,0 +1,17 @@
+run,level,rev,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization,record
+pnr-01,scrubbird_rast,a,synthesis of RTL 23:11 (LANES 8),placed,-156.5,-7755.8,,0.099 (placement),,150332,0.83,pnr_top_scan_pins.rst
+pnr-02,scrubbird_rast,a,synthesis of RTL 23:11 (LANES 8),placed,-3214.9,-44015.7,,0.099 (placement),,,,pnr_strip_regions.rst
+pnr-03,scrubbird_rast,a,synthesis of RTL 23:11 (LANES 8),placed,-1531.3,-342122.7,,0.095 (placement),,,,pnr_strip_regions.rst
+pnr-04,scrubbird_rast,a,synthesis of RTL 23:11 (LANES 8),placed,-276.1,-15592.7,,0.099 (placement),,,,pnr_strip_regions.rst
+pnr-05,rast_engine,a,synthesis of RTL 23:16 (LANES 8),placed,4.6,0.0,,0.100 (placement),,17075,0.511,pnr_drain_crossing.rst
+pnr-06,rast_engine,b,synthesis of RTL 23:16 (LANES 8),placed,-13.1,-13.1,,0.099 (placement),,17069,0.530,pnr_drain_crossing.rst
+pnr-07,scrubbird_rast,a,synthesis of RTL 23:11 (LANES 8),placed,-401.0,-6300.6,,0.091 (placement),,148742,0.827,pnr_drain_crossing.rst
+pnr-08,scrubbird_rast,b,synthesis of RTL 23:11 (LANES 8),placed,-764.2,-3841.8,,0.096 (placement),,144025,0.843,pnr_drain_crossing.rst
+pnr-09,rast_engine,a,synthesis of RTL 23:16 (LANES 8),placed,9.3,0.0,,0.099 (placement),,17081,0.511,pnr_first_placement.rst
+pnr-10,rast_engine,b,synthesis of RTL 23:16 (LANES 8),placed,-3.7,-3.7,,0.099 (placement),,17089,0.531,pnr_first_placement.rst
+pnr-11,scrubbird_rast,a,synthesis of RTL 23:11 (LANES 8),placed,-567.0,-637.8,,0.096 (placement),,148401,0.825,pnr_first_placement.rst
+pnr-12,scrubbird_rast,b,synthesis of RTL 23:11 (LANES 8),placed,-535.8,-1574.0,,0.096 (placement),,143458,0.840,pnr_first_placement.rst
+pnr-13,rast_engine,a,synthesis of RTL 00:16 (LANES 4),placed,45.0,0.0,,0.100 (placement),,11301,0.509,pnr_lanes4_placement.rst
+pnr-14,rast_engine,b,synthesis of RTL 00:16 (LANES 4),placed,56.1,0.0,,0.099 (placement),,11297,0.527,pnr_lanes4_placement.rst
+pnr-15,scrubbird_rast,a,synthesis of RTL 00:17 (LANES 4),placed,-498.1,-5040.1,,0.096 (placement),,102910,0.808,pnr_lanes4_placement.rst
+pnr-16,scrubbird_rast,b,synthesis of RTL 00:17 (LANES 4),placed,-477.6,-1382.1,,0.097 (placement),,99816,0.826,pnr_lanes4_placement.rst

@@ -32,8 +32,10 @@ Clocks and resets
      - fabric reset, active low, synchronous to ``hclk`` and used directly
 
 Every flip-flop is reset synchronously, so both clocks must run while their
-reset is asserted. ``rst_n`` acts after two ``clk`` edges of the synchronizer
-and is held for the same time after it rises. ``hresetn`` acts at the first
+reset is asserted. ``rst_n`` passes the two-stage synchronizer and two register
+stages of the reset tree, so it acts after four ``clk`` edges and is held for
+the same time after it rises. ``gl_credit`` and ``px_valid`` are reset from the
+synchronizer on and fall after three edges. ``hresetn`` acts at the first
 ``hclk`` edge at which it is low.
 
 Gaussian link
@@ -130,8 +132,9 @@ Credits
 
 After the core reset is released the block grants its 16 credits by pulsing
 ``gl_credit`` for 16 consecutive cycles. The first pulse comes in the second
-cycle after the synchronized reset ends, and a beat may be sent in the cycle
-after the first pulse. The sender starts from zero credits and is reset with
+cycle after the core reset ends, which is the cycle after the fifth ``clk``
+edge at which ``rst_n`` is 1, and a beat may be sent in the cycle after the
+first pulse. The sender starts from zero credits and is reset with
 the core. After the grant one credit is returned for each beat that leaves the
 intake FIFO, whatever became of the beat. A beat that arrives while the FIFO is
 full was sent without a credit: it is dropped, the NO_CREDIT error bit is set,

@@ -278,16 +278,28 @@ module rast_dispatch (
     end
   end
 
+  // the header fields load through a clock gate, which keeps their
+  // multiplexers off the header decode that also times the word pop
+  logic header_clk;
+
+  clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (state == HEADER),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    part_column <= word[6:0];
+    part_row <= word[14:8];
+    part_count <= word[24:16];
+    part_continued <= word[28];
+  end
+
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
       record_total <= batch_records[batch_parity];
       word_total <= batch_words[batch_parity];
-    end
-    if (state == HEADER) begin
-      part_column <= word[6:0];
-      part_row <= word[14:8];
-      part_count <= word[24:16];
-      part_continued <= word[28];
     end
     if (state == LOOKUP) begin
       for (int slot = 0; slot < 8; slot++) begin

@@ -10,22 +10,16 @@ module rast_drain_merge (
   input  logic              out_pop
 );
 
-  // tile grant: the chosen input keeps the grant until its last beat has moved
+  // tile grant: the chosen input keeps the grant until its last beat has
+  // moved. Between tiles the pick follows the valid inputs a cycle late, so
+  // that the select of the 276-bit source is a register.
   logic         locked;
-  logic         locked_input;
+  logic         locked_next;
   logic         last_served;
+  logic         last_served_next;
   logic         pick;
   logic         move;
   logic [275:0] source;
-
-  always_comb begin
-    if (locked)
-      pick = locked_input;
-    else if (in_valid == 2'b11)
-      pick = !last_served;
-    else
-      pick = in_valid[1];
-  end
 
   assign source = in_head[pick];
 
@@ -42,6 +36,8 @@ module rast_drain_merge (
   assign move = in_valid[pick] && slot_open != 2'b00;
   assign in_pop = move ? 2'b01 << pick : 2'b00;
   assign write_ptr_next = write_ptr ^ move;
+  assign locked_next = move ? !source[275] : locked;
+  assign last_served_next = move && source[275] ? pick : last_served;
 
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
@@ -53,18 +49,20 @@ module rast_drain_merge (
   always_ff @(posedge clk) begin
     if (rst) begin
       locked <= 1'b0;
-      locked_input <= 1'b0;
       last_served <= 1'b1;
+      pick <= 1'b0;
       write_ptr <= 1'b0;
       read_ptr <= 1'b0;
       slot_full <= 2'b00;
       slot_open <= 2'b01;
     end else begin
-      if (move) begin
-        locked <= !source[275];
-        locked_input <= pick;
-        if (source[275])
-          last_served <= pick;
+      locked <= locked_next;
+      last_served <= last_served_next;
+      if (!locked_next) begin
+        if (in_valid == 2'b11)
+          pick <= !last_served_next;
+        else if (in_valid != 2'b00)
+          pick <= in_valid[1];
       end
       write_ptr <= write_ptr_next;
       if (out_pop)

@@ -1,6 +1,7 @@
 module rast_intake (
   input  logic            clk,
   input  logic            rst,
+  input  logic            port_rst,
   input  logic            scan_en,
   input  logic            gl_valid,
   input  logic [1:0]      gl_kind,
@@ -119,21 +120,21 @@ module rast_intake (
 
   // credits: 16 granted after reset, then one per beat taken from the fifo
   logic [4:0] credits_owed;
-  logic       credit_pulse;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       credits_owed <= 5'd16;
-      credit_pulse <= 1'b0;
-    end else begin
+    else
       credits_owed <= credits_owed - 5'(credits_owed != 5'd0) + 5'(pop);
-      credit_pulse <= credits_owed != 5'd0;
-    end
   end
 
-  // the synchronized reset also masks the pulse, so that it is 0 from the
-  // cycle in which the core reset is asserted, not one cycle later
-  assign gl_credit = credit_pulse && !rst;
+  // the port reset clears gl_credit two cycles before the intake's own reset
+  always_ff @(posedge clk) begin
+    if (port_rst || rst)
+      gl_credit <= 1'b0;
+    else
+      gl_credit <= credits_owed != 5'd0;
+  end
 
   // beat stage
   logic         stage_valid;

@@ -1,6 +1,7 @@
 module rast_pixwr (
   input  logic              clk,
   input  logic              rst,
+  input  logic              port_rst,
   input  logic              scan_en,
   input  logic [3:0]        drn_valid,
   input  logic [3:0][18:0]  drn_addr,
@@ -15,15 +16,24 @@ module rast_pixwr (
   output logic              busy
 );
 
+  // every block of the strip registers the reset once more, so that its stage
+  // is placed with the block
+
   // skid per engine
   logic [3:0]        skid_valid;
   logic [3:0][275:0] skid_head;
   logic [3:0]        skid_pop;
 
   for (genvar engine = 0; engine < 4; engine++) begin : g_skid
+    logic skid_rst;
+
+    always_ff @(posedge clk) begin
+      skid_rst <= rst;
+    end
+
     rast_drain_skid u_skid (
       .clk        (clk),
-      .rst        (rst),
+      .rst        (skid_rst),
       .scan_en    (scan_en),
       .drn_valid  (drn_valid[engine]),
       .drn_addr   (drn_addr[engine]),
@@ -41,11 +51,19 @@ module rast_pixwr (
   logic [1:0]        merge_valid;
   logic [1:0][275:0] merge_head;
   logic [1:0]        merge_pop;
+  logic [1:0]        column_busy;
 
   for (genvar side = 0; side < 2; side++) begin : g_merge
+    logic merge_rst;
+    logic holding;
+
+    always_ff @(posedge clk) begin
+      merge_rst <= rst;
+    end
+
     rast_drain_merge u_merge (
       .clk       (clk),
-      .rst       (rst),
+      .rst       (merge_rst),
       .scan_en   (scan_en),
       .in_valid  ({skid_valid[side + 2], skid_valid[side]}),
       .in_head   ({skid_head[side + 2], skid_head[side]}),
@@ -54,18 +72,33 @@ module rast_pixwr (
       .out_head  (merge_head[side]),
       .out_pop   (merge_pop[side])
     );
+
+    // busy of the column, registered beside its merge
+    always_ff @(posedge clk) begin
+      if (merge_rst)
+        holding <= 1'b0;
+      else
+        holding <= drn_valid[side] || drn_valid[side + 2] || skid_valid[side] || skid_valid[side + 2]
+                   || merge_valid[side];
+    end
+
+    assign column_busy[side] = holding;
   end
 
   // final level and output stage
+  logic         output_rst;
   logic         locked;
   logic         locked_side;
   logic         last_served;
   logic         pick;
   logic         load;
   logic         move;
-  logic         px_valid_reg;
   logic         px_last;
   logic [275:0] source;
+
+  always_ff @(posedge clk) begin
+    output_rst <= rst;
+  end
 
   always_comb begin
     if (locked)
@@ -79,26 +112,30 @@ module rast_pixwr (
   assign source = merge_head[pick];
 
   // px_ready drives the load enable of the output stage in the same cycle
-  assign load = px_ready || !px_valid_reg;
+  assign load = px_ready || !px_valid;
   assign move = load && merge_valid[pick];
   assign merge_pop = move ? 2'b01 << pick : 2'b00;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      px_valid_reg <= 1'b0;
+    if (output_rst) begin
       locked <= 1'b0;
       locked_side <= 1'b0;
       last_served <= 1'b1;
-    end else begin
-      if (load)
-        px_valid_reg <= merge_valid[pick];
-      if (move) begin
-        locked <= !source[275];
-        locked_side <= pick;
-        if (source[275])
-          last_served <= pick;
-      end
+    end else if (move) begin
+      locked <= !source[275];
+      locked_side <= pick;
+      if (source[275])
+        last_served <= pick;
     end
+  end
+
+  // the port reset clears px_valid two cycles before the output stage's own
+  // reset, and the beat that it cuts off is lost with the rest
+  always_ff @(posedge clk) begin
+    if (port_rst || output_rst)
+      px_valid <= 1'b0;
+    else if (load)
+      px_valid <= merge_valid[pick];
   end
 
   always_ff @(posedge clk) begin
@@ -109,27 +146,28 @@ module rast_pixwr (
     end
   end
 
-  // the synchronized reset also masks px_valid, so that it is 0 from the
-  // cycle in which the core reset is asserted, not one cycle later
-  assign px_valid = px_valid_reg && !rst;
-
   // drained tiles
   logic tile_sent;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (output_rst)
       tile_sent <= 1'b0;
     else
-      tile_sent <= px_valid_reg && px_ready && px_last;
+      tile_sent <= px_valid && px_ready && px_last;
   end
 
   rast_event_count u_tiles (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (output_rst),
     .increment (tile_sent),
     .count     (tiles)
   );
 
-  assign busy = drn_valid != 4'd0 || skid_valid != 4'd0 || merge_valid != 2'd0 || px_valid_reg;
+  always_ff @(posedge clk) begin
+    if (output_rst)
+      busy <= 1'b0;
+    else
+      busy <= column_busy != 2'b00 || px_valid;
+  end
 
 endmodule

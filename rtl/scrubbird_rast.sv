@@ -29,7 +29,9 @@ module scrubbird_rast (
   output logic [39:0]  scan_out
 );
 
-  // core reset
+  // core reset tree: the synchronizer, a register per region (hub, channel,
+  // strip) and one per unit, so that no stage both crosses the die and fans
+  // out to a whole unit
   logic core_rst_n;
   logic core_rst;
 
@@ -40,6 +42,43 @@ module scrubbird_rast (
   );
 
   assign core_rst = !core_rst_n;
+
+  logic hub_rst;
+  logic channel_rst;
+  logic strip_rst;
+
+  always_ff @(posedge clk) begin
+    hub_rst <= core_rst;
+    channel_rst <= core_rst;
+    strip_rst <= core_rst;
+  end
+
+  logic       intake_rst;
+  logic       parambuf_rst;
+  logic       tilelist_rst;
+  logic       dispatch_rst;
+  logic       ahb_rst;
+  logic       bcast_rst;
+  logic [3:0] engine_rst_n;
+
+  always_ff @(posedge clk) begin
+    intake_rst <= hub_rst;
+    parambuf_rst <= hub_rst;
+    tilelist_rst <= hub_rst;
+    dispatch_rst <= hub_rst;
+    ahb_rst <= hub_rst;
+    bcast_rst <= channel_rst;
+    engine_rst_n <= {4{!channel_rst}};
+  end
+
+  // gl_credit and px_valid are reset from the synchronizer on and held by the
+  // region stage until their unit's own stage takes over, so that they fall
+  // two cycles before the units and never rise in between
+  logic link_port_rst;
+  logic pixel_port_rst;
+
+  assign link_port_rst = core_rst || hub_rst;
+  assign pixel_port_rst = core_rst || strip_rst;
 
   // intake and memories
   logic            enable;
@@ -62,7 +101,8 @@ module scrubbird_rast (
 
   rast_intake u_intake (
     .clk             (clk),
-    .rst             (core_rst),
+    .rst             (intake_rst),
+    .port_rst        (link_port_rst),
     .scan_en         (scan_en),
     .gl_valid        (gl_valid),
     .gl_kind         (gl_kind),
@@ -94,7 +134,7 @@ module scrubbird_rast (
 
   rast_parambuf u_parambuf (
     .clk         (clk),
-    .rst         (core_rst),
+    .rst         (parambuf_rst),
     .scan_en     (scan_en),
     .write       (param_write),
     .write_half  (param_write_half),
@@ -114,7 +154,7 @@ module scrubbird_rast (
 
   rast_tilelist u_tilelist (
     .clk          (clk),
-    .rst          (core_rst),
+    .rst          (tilelist_rst),
     .write        (list_write),
     .write_parity (list_write_parity),
     .write_addr   (list_write_addr),
@@ -141,7 +181,7 @@ module scrubbird_rast (
 
   rast_dispatch u_dispatch (
     .clk           (clk),
-    .rst           (core_rst),
+    .rst           (dispatch_rst),
     .scan_en       (scan_en),
     .batch_closed  (batch_closed),
     .batch_records (batch_records),
@@ -178,7 +218,7 @@ module scrubbird_rast (
 
   rast_bcast u_bcast (
     .clk              (clk),
-    .rst              (core_rst),
+    .rst              (bcast_rst),
     .scan_en          (scan_en),
     .in_valid         (dispatch_valid),
     .in_kind          (dispatch_kind),
@@ -205,7 +245,7 @@ module scrubbird_rast (
 
   rast_engine u_engine0 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (engine_rst_n[0]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[7:0]),
     .scan_out       (scan_out[7:0]),
@@ -225,7 +265,7 @@ module scrubbird_rast (
 
   rast_engine u_engine1 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (engine_rst_n[1]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[15:8]),
     .scan_out       (scan_out[15:8]),
@@ -245,7 +285,7 @@ module scrubbird_rast (
 
   rast_engine u_engine2 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (engine_rst_n[2]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[23:16]),
     .scan_out       (scan_out[23:16]),
@@ -265,7 +305,7 @@ module scrubbird_rast (
 
   rast_engine u_engine3 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (engine_rst_n[3]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[31:24]),
     .scan_out       (scan_out[31:24]),
@@ -292,7 +332,8 @@ module scrubbird_rast (
 
   rast_pixwr u_pixwr (
     .clk       (clk),
-    .rst       (core_rst),
+    .rst       (strip_rst),
+    .port_rst  (pixel_port_rst),
     .scan_en   (scan_en),
     .drn_valid (drn_valid),
     .drn_addr  (drn_addr),
@@ -307,16 +348,34 @@ module scrubbird_rast (
     .busy      (pixwr_busy)
   );
 
-  // registers
+  // busy: a register per region, then their or; the pixel writer registers
+  // its own per column of the strip
+  logic hub_busy;
+  logic channel_busy;
   logic core_busy;
 
   always_ff @(posedge clk) begin
-    if (core_rst)
-      core_busy <= 1'b0;
+    if (dispatch_rst)
+      hub_busy <= 1'b0;
     else
-      core_busy <= intake_busy || dispatch_busy || engines_busy != 4'd0 || pixwr_busy;
+      hub_busy <= intake_busy || dispatch_busy;
   end
 
+  always_ff @(posedge clk) begin
+    if (bcast_rst)
+      channel_busy <= 1'b0;
+    else
+      channel_busy <= engines_busy != 4'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (ahb_rst)
+      core_busy <= 1'b0;
+    else
+      core_busy <= hub_busy || channel_busy || pixwr_busy;
+  end
+
+  // registers
   rast_ahb u_ahb (
     .hclk       (hclk),
     .hresetn    (hresetn),
@@ -332,7 +391,7 @@ module scrubbird_rast (
     .hrdata     (hrdata),
     .irq        (irq),
     .clk        (clk),
-    .core_rst   (core_rst),
+    .core_rst   (ahb_rst),
     .error_set  ({no_credit, bad_entry, list_overflow, record_overflow}),
     .batch_done (batch_done),
     .batches    (batches),

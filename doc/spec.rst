@@ -58,12 +58,15 @@ registers behind a valid bit do not. Both clocks must run while their reset
 is asserted.
 
 The core reset ``rst_n`` enters a two-stage synchronizer (``u_reset_sync``).
-Its output, inverted, is the active-high reset of every ``clk`` register of
-the top level. The engines receive the synchronizer's output on their
-``rst_n`` pin and register it once more. An engine therefore enters and leaves
-reset one cycle after the top level. ``gl_credit`` and ``px_valid`` are ANDed
-with the inverse of the synchronized reset, so that both are 0 from the first
-cycle of a core reset.
+Its output is distributed by a tree of plain flip-flops, one stage per region
+(hub, horizontal channel, south strip) and one per unit below it, so that no
+stage has to cross the die in one cycle. Every unit of the top level is
+therefore reset two cycles after the synchronizer, and the engines, which
+register their ``rst_n`` pin once more, three cycles after it. ``gl_credit``
+and ``px_valid`` are registers that take their reset from the synchronizer
+output and from the stages in front of their unit, so both are 0 from the
+cycle after the synchronizer asserts. The busy flag behind STATUS.BUSY is
+collected by a registered OR tree of the same shape.
 
 The fabric reset ``hresetn`` is synchronous to ``hclk``, as AHB-Lite
 releases it, and is used directly in the ``hclk`` domain. A transfer in the

@@ -106,7 +106,7 @@ ci:
 	$(MAKE) check
 	$(MAKE) synth
 	$(MAKE) place-engine views-engine place-top
-	$(MAKE) -j3 eqcheck-engine-placed early-engine-placed early-top-placed
+	$(MAKE) -j3 equiv-engine-placed early-engine-placed early-top-placed
 	$(MAKE) check-floorplan
 
 .PHONY: floorplan-engine stitch-engine place-engine views-engine floorplan-top stitch-top place-top \

@@ -141,9 +141,17 @@ module eng_drain #(
     end
   end
 
+  // The check waits for the first reset, because until the reset reaches the drain, rst and every
+  // flop hold power-up values.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   // the engine claims a half only after its drain, so at most two tiles wait here
   always_ff @(posedge clk) begin
-    if (!rst && tile_end_valid)
+    if (rst)
+      reset_seen <= 1'b1;
+    if (reset_seen && !rst && tile_end_valid)
       assert (queue_count != 2'd2 || finish)
         else $error("a third tile reached the drain before the first was drained");
   end

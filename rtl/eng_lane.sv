@@ -534,8 +534,16 @@ module eng_lane #(
     end
   end
 
+  // The check waits for the first reset, because until the reset reaches the lane, rst and every
+  // flop hold power-up values.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && drain_grant)
+    if (rst)
+      reset_seen <= 1'b1;
+    if (reset_seen && !rst && drain_grant)
       assert (!drain_meets_blend)
         else $error("lane %0d: drain read of word %0d while a blend of it is in flight", LANE, drain_address);
   end

@@ -82,6 +82,11 @@ handshake line that change together may resolve one cycle apart. What a reset
 of one domain alone does at the ports and registers is given in the interface
 document, section "Resets of one domain".
 
+The assertions in the engine's lanes and drain are checked only after the
+first reset has reached them, since before it every flip-flop, the engine's
+own reset register included, holds its power-up value. The flag that records
+the first reset exists in simulation only and synthesis removes it.
+
 Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind the ``clock_gate`` wrapper.
 Every test enable is tied to ``scan_en``, which opens every gate in ``shift``.
 Synchronizers are two reset-free flip-flops behind the ``sync_bit`` wrapper,

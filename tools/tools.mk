@@ -11,7 +11,7 @@ EQCHECK_LIBS := $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(LAYOUT_CELL
 
 # synthesis
 
-$(ENGINE_BUILD)/synth.v: tools/synth.tcl constraints/rast_engine_func.sdc designs/rast_engine.json $(ENGINE_RTL_FILES)
+$(ENGINE_BUILD)/synth.v: $(call sums,tools/synth.tcl constraints/rast_engine_func.sdc designs/rast_engine.json $(ENGINE_RTL_FILES))
 	rm -rf $(ENGINE_BUILD)/synth_stages
 	mkdir -p $(ENGINE_BUILD)
 	gatesyn tools/synth.tcl top $(ENGINE) out $(ENGINE_BUILD) sdc constraints/rast_engine_func.sdc \
@@ -20,7 +20,7 @@ $(ENGINE_BUILD)/synth.v: tools/synth.tcl constraints/rast_engine_func.sdc design
 	cp constraints/rast_engine_func.sdc $(ENGINE_BUILD)/synth.sdc
 	grep -E "FLOW-04|PROOF-001" $(ENGINE_BUILD)/synth.log
 
-$(TOP_BUILD)/synth.v: tools/synth.tcl constraints/scrubbird_rast_func.sdc design.json $(RTL_FILES)
+$(TOP_BUILD)/synth.v: $(call sums,tools/synth.tcl constraints/scrubbird_rast_func.sdc design.json $(RTL_FILES))
 	rm -rf $(TOP_BUILD)/synth_stages
 	mkdir -p $(TOP_BUILD)
 	gatesyn tools/synth.tcl top $(TOP) out $(TOP_BUILD) sdc constraints/scrubbird_rast_func.sdc \

@@ -15,6 +15,16 @@ ENGINE_RTL_FILES := $(call json_files,designs/$(ENGINE).json)
 
 all: synth layout
 
+# A stage restarts when the content of a source file changes, not its date: each
+# source stands behind a checksum file that is rewritten only when it differs.
+SUMS := build/sums
+sums = $(patsubst %,$(SUMS)/%.md5,$(1))
+
+$(SUMS)/%.md5: %
+	@mkdir -p $(@D)
+	@md5sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 synth-engine: $(ENGINE_BUILD)/synth.v
 synth-top: $(TOP_BUILD)/synth.v
 synth: synth-engine synth-top

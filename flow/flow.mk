@@ -16,28 +16,28 @@ endef
 # engine
 engine_stage = $(call stage,engine,$(1),$(ENGINE_LAYOUT),$(ENGINE_NETLIST),$(ENGINE_SDC),$(2))
 
-$(ENGINE_LAYOUT)/floorplan.odb: flow/engine/floorplan.tcl $(FLOW_COMMON) $(ENGINE_NETLIST)
+$(ENGINE_LAYOUT)/floorplan.odb: $(call sums,flow/engine/floorplan.tcl $(FLOW_COMMON)) $(ENGINE_NETLIST)
 	$(call engine_stage,floorplan)
 
-$(ENGINE_LAYOUT)/pdn.odb: flow/engine/pdn.tcl $(ENGINE_LAYOUT)/floorplan.odb
+$(ENGINE_LAYOUT)/pdn.odb: $(call sums,flow/engine/pdn.tcl) $(ENGINE_LAYOUT)/floorplan.odb
 	$(call engine_stage,pdn)
 
-$(ENGINE_LAYOUT)/scan.odb: flow/engine/scan.tcl $(ENGINE_LAYOUT)/pdn.odb
+$(ENGINE_LAYOUT)/scan.odb: $(call sums,flow/engine/scan.tcl) $(ENGINE_LAYOUT)/pdn.odb
 	$(call engine_stage,scan)
 
-$(ENGINE_LAYOUT)/global_place.odb: flow/engine/global_place.tcl $(ENGINE_LAYOUT)/scan.odb $(ENGINE_SDC)
+$(ENGINE_LAYOUT)/global_place.odb: $(call sums,flow/engine/global_place.tcl) $(ENGINE_LAYOUT)/scan.odb $(ENGINE_SDC)
 	$(call engine_stage,global_place)
 
-$(ENGINE_LAYOUT)/stitch.odb: flow/engine/stitch.tcl $(ENGINE_LAYOUT)/global_place.odb
+$(ENGINE_LAYOUT)/stitch.odb: $(call sums,flow/engine/stitch.tcl) $(ENGINE_LAYOUT)/global_place.odb
 	$(call engine_stage,stitch)
 
-$(ENGINE_LAYOUT)/placed.odb: flow/engine/place.tcl $(ENGINE_LAYOUT)/stitch.odb
+$(ENGINE_LAYOUT)/placed.odb: $(call sums,flow/engine/place.tcl) $(ENGINE_LAYOUT)/stitch.odb
 	$(call engine_stage,place)
 
-$(ENGINE_LAYOUT)/rast_engine.lef: flow/engine/abstract.tcl $(ENGINE_LAYOUT)/placed.odb
+$(ENGINE_LAYOUT)/rast_engine.lef: $(call sums,flow/engine/abstract.tcl) $(ENGINE_LAYOUT)/placed.odb
 	$(call engine_stage,abstract)
 
-$(ENGINE_LAYOUT)/rast_engine_%.lib: flow/engine/timing_model.tcl $(ENGINE_LAYOUT)/placed.odb
+$(ENGINE_LAYOUT)/rast_engine_%.lib: $(call sums,flow/engine/timing_model.tcl) $(ENGINE_LAYOUT)/placed.odb
 	$(call stage,engine,timing_model,$(ENGINE_LAYOUT),$(ENGINE_NETLIST),$(ENGINE_SDC),CORNER=$*)
 	mv $(ENGINE_LAYOUT)/timing_model.log $(ENGINE_LAYOUT)/timing_model_$*.log
 
@@ -51,22 +51,22 @@ views-engine: $(ENGINE_VIEWS)
 # top level
 top_stage = $(call stage,top,$(1),$(TOP_LAYOUT),$(TOP_NETLIST),$(TOP_SDC),ENGINE_RESULTS=$(ENGINE_LAYOUT) $(2))
 
-$(TOP_LAYOUT)/floorplan.odb: flow/top/floorplan.tcl $(FLOW_COMMON) $(TOP_NETLIST) $(ENGINE_VIEWS)
+$(TOP_LAYOUT)/floorplan.odb: $(call sums,flow/top/floorplan.tcl $(FLOW_COMMON)) $(TOP_NETLIST) $(ENGINE_VIEWS)
 	$(call top_stage,floorplan)
 
-$(TOP_LAYOUT)/pdn.odb: flow/top/pdn.tcl $(TOP_LAYOUT)/floorplan.odb
+$(TOP_LAYOUT)/pdn.odb: $(call sums,flow/top/pdn.tcl) $(TOP_LAYOUT)/floorplan.odb
 	$(call top_stage,pdn)
 
-$(TOP_LAYOUT)/scan.odb: flow/top/scan.tcl $(TOP_LAYOUT)/pdn.odb
+$(TOP_LAYOUT)/scan.odb: $(call sums,flow/top/scan.tcl) $(TOP_LAYOUT)/pdn.odb
 	$(call top_stage,scan)
 
-$(TOP_LAYOUT)/global_place.odb: flow/top/global_place.tcl $(TOP_LAYOUT)/scan.odb $(TOP_SDC)
+$(TOP_LAYOUT)/global_place.odb: $(call sums,flow/top/global_place.tcl) $(TOP_LAYOUT)/scan.odb $(TOP_SDC)
 	$(call top_stage,global_place)
 
-$(TOP_LAYOUT)/stitch.odb: flow/top/stitch.tcl $(TOP_LAYOUT)/global_place.odb
+$(TOP_LAYOUT)/stitch.odb: $(call sums,flow/top/stitch.tcl) $(TOP_LAYOUT)/global_place.odb
 	$(call top_stage,stitch)
 
-$(TOP_LAYOUT)/placed.odb: flow/top/place.tcl $(TOP_LAYOUT)/stitch.odb
+$(TOP_LAYOUT)/placed.odb: $(call sums,flow/top/place.tcl) $(TOP_LAYOUT)/stitch.odb
 	$(call top_stage,place)
 
 floorplan-top: $(TOP_LAYOUT)/pdn.odb

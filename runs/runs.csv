@@ -15,3 +15,7 @@ pnr-13,rast_engine,a,synthesis of RTL 00:16 (LANES 4),placed,45.0,0.0,,0.100 (pl
 pnr-14,rast_engine,b,synthesis of RTL 00:16 (LANES 4),placed,56.1,0.0,,0.099 (placement),,11297,0.527,pnr_lanes4_placement.rst
 pnr-15,scrubbird_rast,a,synthesis of RTL 00:17 (LANES 4),placed,-498.1,-5040.1,,0.096 (placement),,102910,0.808,pnr_lanes4_placement.rst
 pnr-16,scrubbird_rast,b,synthesis of RTL 00:17 (LANES 4),placed,-477.6,-1382.1,,0.097 (placement),,99816,0.826,pnr_lanes4_placement.rst
+place-17,rast_engine,a,synthesis at 9db2ffe (LANES 4),placed,45.0,0.0,,0.100 (placement),,11301,0.509,placement_reset_tree.rst
+place-18,rast_engine,b,synthesis at 9db2ffe (LANES 4),placed,56.1,0.0,,0.099 (placement),,11297,0.527,placement_reset_tree.rst
+place-19,scrubbird_rast,a,synthesis at 9db2ffe (LANES 4),placed,93.4,0.0,,0.096 (placement),,102878,0.81,placement_reset_tree.rst
+place-20,scrubbird_rast,b,synthesis at 9db2ffe (LANES 4),placed,-0.6,-0.6,,0.097 (placement),,99811,0.83,placement_reset_tree.rst

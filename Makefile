@@ -35,6 +35,11 @@ check:
 	signoff run signoff/$(ENGINE).toml --only lock,design,bench
 	signoff run signoff/$(TOP).toml --only lock,design,bench
 
+# The top's draw of mutants covers the engine's RTL too, since the engine is
+# simulated as RTL inside the top's bench.
+check-mutants:
+	signoff run signoff/$(TOP).toml --only mutants --out build/signoff/$(TOP)-mutants
+
 early: synth
 	signoff run signoff/$(ENGINE).toml --early $(ENGINE_BUILD)/synth.v -D rev=$(REV)
 	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/synth.v -D rev=$(REV)
@@ -51,7 +56,7 @@ signoff:
 clean:
 	rm -rf $(ENGINE_BUILD) $(TOP_BUILD)
 
-.PHONY: all synth synth-engine synth-top check early signoff clean
+.PHONY: all synth synth-engine synth-top check check-mutants early signoff clean
 
 include tools/tools.mk
 include flow/flow.mk

@@ -78,7 +78,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=ahb",
-      "+test=ready"
+      "+test=ready",
+      "+test=backpressure"
     ]
   },
   "spec": "doc/spec.rst",

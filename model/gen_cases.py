@@ -330,6 +330,123 @@ def case_workload():
     return stream.beats
 
 
+def decoded(splat):
+    return rast_model.Gaussian(rast_model.record_bits(splat.x, splat.y, splat.conic, splat.opacity, splat.color))
+
+
+def blended_pixels(gaussian, column, row):
+    return {pixel for pixel, px, py in rast_model.Tile(column, row).centers()
+            if gaussian.alpha_at(px, py) >= rast_model.ALPHA_FLOOR}
+
+
+# a Gaussian that blends exactly the pixels of a block two rows tall, clipped to the tile
+def block_splat(rng, column, row, left, top, width):
+    wanted = {y * TILE + x for y in range(top, top + 2) for x in range(left, left + width)
+              if 0 <= x < TILE and 0 <= y < TILE}
+    while True:
+        x = column * TILE + left + (width - 1) / 2 + rng.uniform(-0.1, 0.1)
+        y = row * TILE + top + 0.5 + rng.uniform(-0.1, 0.1)
+        a = rng.uniform(4.0, 6.0) if width == 2 else rng.uniform(1.3, 1.8)
+        conic = (a, rng.uniform(-0.3, 0.3), rng.uniform(4.0, 6.0))
+        color = tuple(rng.randrange(256) for _ in range(3))
+        splat = Splat(x, y, conic, width, rng.randrange(120, 256), color)
+        if blended_pixels(decoded(splat), column, row) == wanted:
+            return splat
+
+
+def case_stacks():
+    rng = random.Random(8)
+    stream = Stream()
+    tiles = [(column, 9) for column in range(16, 24)]
+    for pair in range(4):
+        batch = stream.batch()
+        for number in (2 * pair, 2 * pair + 1):
+            column, row = tiles[number]
+            width = 2 if number < 4 else 4
+            left_offset = (number % 2) * (width // 2)
+            top_offset = (number // 2) % 2
+            entries = []
+            for top in range(-top_offset, TILE, 2):
+                for left in range(-left_offset, TILE, width):
+                    for _ in range(3):
+                        entries.append(batch.add(block_splat(rng, column, row, left, top, width)))
+            batch.part(column, row, entries)
+        batch.close()
+    return stream.beats
+
+
+def reaches(gaussian, u, dy):
+    v = min(rast_model.TERM_MAX, (gaussian.sa * abs(u)) >> 12)
+    w = min(rast_model.TERM_MAX, (gaussian.sd * abs(dy)) >> 8)
+    return rast_model.alpha_of(gaussian.opacity, (v * v + w * w) >> 14) >= rast_model.ALPHA_FLOOR
+
+
+# blended pixels whose sheared offset u is within two codes (2/256 px) of the
+# last u that still blends, with the side of the row on which they lie
+def edge_pixels(gaussian, column, row):
+    found = []
+    if gaussian.culled:
+        return found
+    for pixel, px, py in rast_model.Tile(column, row).centers():
+        dx = rast_model.sat(px - gaussian.cx, -rast_model.OFFSET_MAX, rast_model.OFFSET_MAX)
+        dy = rast_model.sat(py - gaussian.cy, -rast_model.OFFSET_MAX, rast_model.OFFSET_MAX)
+        u = rast_model.sat((dx << 4) + ((gaussian.k * dy) >> 10), -rast_model.SHEARED_MAX, rast_model.SHEARED_MAX)
+        if u == 0 or not reaches(gaussian, u, dy):
+            continue
+        side = 1 if u > 0 else -1
+        if not reaches(gaussian, u + side, dy) or not reaches(gaussian, u + 2 * side, dy):
+            found.append((pixel, side))
+    return found
+
+
+def case_edges():
+    rng = random.Random(9)
+    stream = Stream()
+    for row in (12, 13):
+        batch = stream.batch()
+        for column in range(16, 24):
+            middle_x = column * TILE + 7.5
+            middle_y = row * TILE + 7.5
+            entries = [batch.add(Splat(middle_x, middle_y, (1.0, 1.0, 1.0), 8, 255, (255, 255, 255))),
+                       batch.add(Splat(middle_x, middle_y, (0.5, 1.0, 0.5), 8, 255, (255, 255, 255)))]
+            missing = {(row_class, side) for row_class in range(4) for side in (-1, 1)}
+            for number in range(32):
+                subtile = number % 16
+                while True:
+                    x = column * TILE + (subtile % 4) * 4 + rng.uniform(0.5, 3.5)
+                    y = row * TILE + (subtile // 4) * 4 + rng.uniform(0.5, 3.5)
+                    splat = random_splat(rng, x, y, 0.3, 1.5, rng.randrange(16, 256))
+                    splat.color = tuple(rng.randrange(192, 256) for _ in range(3))
+                    sides = {(pixel // TILE % 4, side) for pixel, side in edge_pixels(decoded(splat), column, row)}
+                    if sides & missing or (len(sides) >= 2 and len(missing) < 32 - number):
+                        break
+                missing -= sides
+                entries.append(batch.add(splat))
+            batch.part(column, row, entries)
+        batch.close()
+    return stream.beats
+
+
+# each later part opens its batch, so that it waits for a credit of the engine
+# that is still taking the first part's records
+def case_parts():
+    rng = random.Random(10)
+    stream = Stream()
+    tiles = [(2, 14), (3, 14)]
+    plans = [[(tiles[0], 20, True)], [(tiles[0], 12, False), (tiles[1], 20, True)], [(tiles[1], 12, False)]]
+    for plan in plans:
+        batch = stream.batch()
+        for (column, row), count, continued in plan:
+            entries = []
+            for _ in range(count):
+                x = column * TILE + 7.5 + rng.uniform(-2, 2)
+                y = row * TILE + 7.5 + rng.uniform(-2, 2)
+                entries.append(batch.add(random_splat(rng, x, y, 9.0, 14.0, rng.randrange(8, 25))))
+            batch.part(column, row, entries, continued)
+        batch.close()
+    return stream.beats
+
+
 def check_loop(result):
     for tile, job in zip(result.tiles, result.jobs):
         last = job.gaussians[-1]
@@ -345,6 +462,25 @@ def check_cutoff(result):
     assert all(result.tiles[1].done), "tile (2, 1) must be fully done"
 
 
+def check_stacks(result):
+    for tile, job in zip(result.tiles, result.jobs):
+        assert tile.blends == TILE * TILE * 3 and tile.cutoffs == 0, "stack tile must blend every pixel three times"
+        for gaussian in job.gaussians:
+            assert len(blended_pixels(gaussian, tile.column, tile.row)) <= 8, "stack Gaussian larger than its block"
+
+
+def check_edges(result):
+    for tile, job in zip(result.tiles, result.jobs):
+        sides = {(pixel // TILE % 4, side) for gaussian in job.gaussians
+                 for pixel, side in edge_pixels(gaussian, tile.column, tile.row)}
+        assert len(sides) == 8, f"tile ({tile.column}, {tile.row}) has edge pixels on {len(sides)} of 8 row classes and sides"
+
+
+def check_parts(result):
+    for tile in result.tiles:
+        assert tile.blends == TILE * TILE * 32 and tile.cutoffs == 0, "parts tile not fully covered"
+
+
 def check_workload(result):
     for tile in result.tiles:
         assert tile.blends == TILE * TILE * 8 and tile.cutoffs == 0, "workload tile not fully covered"
@@ -358,6 +494,9 @@ CASE_BUILDERS = [
     ("cutoff", case_cutoff, check_cutoff, 0),
     ("errors", case_errors, None, rast_model.RECORD_OVERFLOW | rast_model.LIST_OVERFLOW | rast_model.BAD_ENTRY),
     ("workload", case_workload, check_workload, 0),
+    ("stacks", case_stacks, check_stacks, 0),
+    ("edges", case_edges, check_edges, 0),
+    ("parts", case_parts, check_parts, 0),
 ]
 
 

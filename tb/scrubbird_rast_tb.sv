@@ -50,6 +50,11 @@ module scrubbird_rast_tb;
   int seed;
   real period_ns;
 
+  // totals of the cases that a run rendered before its current one
+  int batches_before = 0;
+  int tiles_before = 0;
+  logic [3:0] errors_before = 0;
+
   scrubbird_rast dut (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -213,8 +218,12 @@ module scrubbird_rast_tb;
     end
   endtask
 
-  task automatic final_checks(bit check_irq_status, logic [1:0] irq_enable, logic [3:0] error_bits);
+  task automatic final_checks(bit check_irq_status, logic [1:0] irq_enable, logic [3:0] case_errors);
     logic [1:0] status;
+    logic [3:0] error_bits;
+    int batches;
+    error_bits = case_errors | errors_before;
+    batches = batches_before + u_sender.batch_count;
     repeat (300) @(posedge clk);
     if (u_receiver.current_slot != 0) begin
       error($sformatf("a tile stopped after %0d beats", u_receiver.current_slot));
@@ -223,12 +232,12 @@ module scrubbird_rast_tb;
       error($sformatf("%0d tiles drained, %0d expected", u_receiver.tiles_received, u_receiver.instance_count));
     end
     u_sender.check_settled();
-    u_ahb.check(REG_BATCHES, u_sender.batch_count);
-    u_ahb.check(REG_TILES, u_receiver.instance_count);
+    u_ahb.check(REG_BATCHES, batches);
+    u_ahb.check(REG_TILES, tiles_before + u_receiver.instance_count);
     u_ahb.check(REG_ERROR, {28'b0, error_bits});
     u_ahb.check(REG_STATUS, 32'h4, 32'h7);
     if (check_irq_status) begin
-      status = {error_bits != 0, u_sender.batch_count > 0};
+      status = {error_bits != 0, batches > 0};
       u_ahb.check(REG_IRQ_STATUS, {30'b0, status}, 32'h3);
       u_ahb.expect_irq((status & irq_enable) != 0, "irq after the case");
     end
@@ -247,6 +256,24 @@ module scrubbird_rast_tb;
     u_sender.running = 1;
     wait_done(name);
     print_cycles();
+    final_checks(1, 2'b11, u_sender.expected_errors);
+  endtask
+
+  // a further case on the same link after the last one has settled, with no
+  // reset between them
+  task automatic run_next(string name);
+    longint start;
+    batches_before += u_sender.batch_count;
+    tiles_before += u_receiver.instance_count;
+    errors_before |= u_sender.expected_errors;
+    u_sender.running = 0;
+    load_case(name);
+    u_sender.restart();
+    start = u_receiver.cycle;
+    u_sender.running = 1;
+    wait_done(name);
+    note($sformatf("case %s: %0d cycles from its first beat to its last pixel beat", name,
+                   u_receiver.last_beat_cycle - start));
     final_checks(1, 2'b11, u_sender.expected_errors);
   endtask
 
@@ -281,6 +308,18 @@ module scrubbird_rast_tb;
       report_tile_time();
     end
     final_checks(1, 2'b11, u_sender.expected_errors);
+  endtask
+
+  // at 10% ready the pixel port needs about 320 cycles a tile, far more than
+  // the engines, so the port sets the rate and no ready cycle may pass without
+  // a beat between the first beat and the last
+  task automatic test_backpressure();
+    run_plain("random", 10, 0);
+    note($sformatf("backpressure: %0d ready cycles without a beat", u_receiver.ready_unused));
+    if (u_receiver.ready_unused != 0) begin
+      error($sformatf("px_ready was 1 in %0d cycles without a beat while tiles were still due",
+                      u_receiver.ready_unused));
+    end
   endtask
 
   // overflows, bad entries and a beat without credit
@@ -652,16 +691,25 @@ module scrubbird_rast_tb;
     case (test_name)
       "workload": test_workload(100);
       "random": run_plain("random", 60, 30);
-      "split": run_plain("split", 90, 10);
-      "offscreen": run_plain("offscreen", 90, 10);
-      "loop": run_plain("loop", 100, 0);
+      "split": begin
+        run_plain("split", 90, 10);
+        run_next("parts");
+      end
+      "offscreen": begin
+        run_plain("offscreen", 90, 10);
+        run_next("edges");
+      end
+      "loop": begin
+        run_plain("loop", 100, 0);
+        run_next("stacks");
+      end
       "cutoff": run_plain("cutoff", 100, 0);
       "errors": test_errors();
       "core_reset": test_core_reset("random");
       "fabric_reset": test_fabric_reset("random");
       "ahb": test_ahb("offscreen");
       "ready": test_workload(50);
-      "backpressure": run_plain("random", 10, 0);
+      "backpressure": test_backpressure();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
 

@@ -218,6 +218,11 @@ module tb_link_sender #(
     end
   endfunction
 
+  // the next case starts from its first beat with the credits still held
+  function automatic void restart();
+    next_index = 0;
+  endfunction
+
   function automatic bit finished();
     return next_index >= beat_count;
   endfunction

@@ -37,6 +37,7 @@ module tb_pixel_receiver #(
   longint last_beat_cycle = -1;
   real last_beat_ns = 0.0;
   longint last_tile_start_cycle = -1;
+  int ready_unused = 0;
   longint offer_start_cycle;
   bit offer_pending = 0;
 
@@ -64,6 +65,7 @@ module tb_pixel_receiver #(
     last_beat_cycle = -1;
     last_beat_ns = 0.0;
     last_tile_start_cycle = -1;
+    ready_unused = 0;
     offer_pending = 0;
     current_tile = -1;
     current_slot = 0;
@@ -353,6 +355,10 @@ module tb_pixel_receiver #(
       end
     end else if (px_valid !== 1'b1) begin
       offer_pending = 0;
+    end
+
+    if (px_ready && px_valid !== 1'b1 && beats_received > 0 && !all_done() && reset_low_edges == 0) begin
+      ready_unused++;
     end
 
     stalled = px_valid === 1'b1 && !px_ready;

@@ -84,7 +84,8 @@ was corrected as the fix column says, and the last column names the bench run
      - The engine core, not its die, is sized at 50% from the cell area
        after the scan swap. In B the hub narrows to 80 um and the engines
        widen, for about 51%.
-     - the floorplan check on the placed design (open)
+     - ``make check-floorplan`` on the placed design (runs place-17 and
+       place-18: 50.0% in A, 51.8% in B)
    * - R9
      - T = 0.004 and alpha = 0.99 give T' = 4e-5. The 3DGS rule marks the
        pixel done and leaves C and T unchanged, where the plan blended
@@ -111,4 +112,5 @@ was corrected as the fix column says, and the last column names the bench run
      - About 270 ``px_*`` pins do not fit under a 10 um channel.
      - minor
      - The pins are spread over about 40 um of the south edge.
-     - the floorplan check on pin placement (open)
+     - ``make check-floorplan``, which holds every ``px_*`` pin to the span
+       about the vertical channel (runs place-19 and place-20)

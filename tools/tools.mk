@@ -63,3 +63,6 @@ equiv-top-placed: $(TOP_LAYOUT)/placed.odb tools/eqcheck/$(TOP).yaml
 	$(call eqcheck_netlist,$(TOP),$(TOP_LAYOUT)/placed.v,$(TOP_LAYOUT)/eqcheck,--blackbox $(ENGINE),$(RTL_FILES))
 
 .PHONY: equiv equiv-engine equiv-top equiv-engine-placed equiv-top-placed
+
+# The router's tree builder spends skew on timing unless a limit bounds it.
+PNR_CTS_ARGS = -max_skew $(CTS_MAX_SKEW)

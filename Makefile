@@ -60,3 +60,4 @@ clean:
 
 include tools/tools.mk
 include flow/flow.mk
+include checks/checks.mk

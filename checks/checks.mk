@@ -1,0 +1,179 @@
+include tools/checks.mk
+
+CHECKS := build/checks/$(REV)
+CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
+CHECK_LIB_DIR := $(CHECK_PLATFORM)/lib/NLDM
+CHECK_MACROS := fakeram_256x128 fakeram7_256x32 fakeregfile_64x64 fakeregfile_128x64
+CHECK_MACRO_MODELS := $(patsubst %,tb/macros/%.v,$(CHECK_MACROS))
+CHECK_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+# the specification's limits
+SLVT_LIMIT_PCT := 35
+INSERTION_LIMIT_PS := 600
+SKEW_LIMIT_PS := 100
+CHANNEL_LIMIT_UM := 10
+
+# The layout that the checks read: placed until the routed views exist, then
+# final, with the parasitics that sign-off extracted. The checks never build
+# the layout: a file that is missing fails them.
+CHECK_STAGE ?= placed
+CHECK_ENGINE_NETLIST = $(ENGINE_LAYOUT)/$(CHECK_STAGE).v
+CHECK_TOP_NETLIST = $(TOP_LAYOUT)/$(CHECK_STAGE).v
+CHECK_TOP_DEF = $(TOP_LAYOUT)/$(CHECK_STAGE).def
+ifeq ($(CHECK_STAGE),placed)
+check_spef = $(CHECKS)/parasitics/$(1).spef
+else
+check_spef = build/signoff/$(1)-$(REV)/parasitics/$(2).spef
+endif
+
+check_cell_libs = $(filter-out %_FAKE.lib,$(foreach vt,LVT SLVT,$(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_*)))
+CHECK_MACRO_LIBS := $(patsubst %,$(CHECK_LIB_DIR)/%.lib,$(CHECK_MACROS))
+CHECK_LEFS := $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef $(CHECK_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(patsubst %,$(CHECK_PLATFORM)/lef/%.lef,$(CHECK_MACROS))
+
+check-own: check-scan check-xstate check-vt check-clock check-flat check-channels
+check-own-negative: check-scan-negative check-xstate-negative check-vt-negative check-clock-negative \
+	check-flat-negative check-channels-negative
+
+# scan shift through every chain
+
+$(CHECKS)/scan/cells.v: checks/cell_models.py
+	mkdir -p $(@D)
+	python3 -B checks/cell_models.py --models $(CHECK_PLATFORM)/verilog/stdcell --vt L SL --output $@
+
+# Trace the chains in the netlists, shift a pattern longer than the longest
+# through all of them at once and compare each output with its input.
+# $(call scan_shift,level,defines,netlists,folder)
+define scan_shift
+mkdir -p $(4) && rm -f $(4)/$(1).dump \
+	&& python3 -B checks/scan_chains.py trace --top $(1) --output $(4)/$(1).chains.json $(3) \
+	&& chains=$$(python3 -B checks/scan_chains.py chains $(4)/$(1).chains.json) \
+	&& cycles=$$(python3 -B checks/scan_chains.py cycles $(4)/$(1).chains.json) && start=$$(date +%s) \
+	&& { $(call simulate_gates,scan_shift_tb,$(2) CHAINS=$$chains,$(CHECKS)/scan/cells.v $(CHECK_MACRO_MODELS) $(3) \
+	    checks/scan_shift_tb.sv,+cycles=$$cycles +dump=$(4)/$(1).dump) > $(4)/$(1).sim.log 2>&1 \
+	    || { tail -20 $(4)/$(1).sim.log; echo "FAIL scan shift $(1): the simulation stopped"; false; }; } \
+	&& python3 -B checks/scan_chains.py judge --chains $(4)/$(1).chains.json --dump $(4)/$(1).dump \
+	    --seconds $$(( $$(date +%s) - start ))
+endef
+
+check-scan: $(CHECKS)/scan/cells.v $(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST)
+	$(call scan_shift,$(ENGINE),,$(CHECK_ENGINE_NETLIST),$(CHECKS)/scan)
+	$(call scan_shift,$(TOP),TOP_LEVEL,$(CHECK_TOP_NETLIST) $(CHECK_ENGINE_NETLIST),$(CHECKS)/scan)
+
+# an engine netlist whose chain 5 is cut after its first register
+check-scan-negative: $(CHECKS)/scan/cells.v
+	mkdir -p $(CHECKS)/scan_negative
+	! ( $(call scan_shift,$(ENGINE),,tests/cases/scan_cut_link.v,$(CHECKS)/scan_negative) ) \
+	    > $(CHECKS)/scan_negative/judge.log 2>&1
+	grep "FAIL chain 5" $(CHECKS)/scan_negative/judge.log
+	grep -q "^FAIL scan shift" $(CHECKS)/scan_negative/judge.log
+
+# four-state simulation after reset
+
+# $(call bench_run,folder,rtl files,test)
+define bench_run
+mkdir -p $(1) && { $(call simulate_rtl,scrubbird_rast_tb,$(wildcard tb/macros/*.v) $(2) $(CHECK_BENCH_FILES),\
+    +test=$(3)) > $(1)/$(3).log 2>&1; status=$$?; sh checks/bench_verdict.sh "xstate $(3)" $(1)/$(3).log $$status; }
+endef
+
+# the two bench runs with a reset in mid-traffic
+check-xstate:
+	$(call bench_run,$(CHECKS)/xstate,$(RTL_FILES),core_reset)
+	$(call bench_run,$(CHECKS)/xstate,$(RTL_FILES),fabric_reset)
+
+# a copy of the RTL whose irq register is left out of the fabric reset
+XSTATE_BAD := $(CHECKS)/xstate_negative
+check-xstate-negative:
+	rm -rf $(XSTATE_BAD)
+	mkdir -p $(XSTATE_BAD)
+	cp -r rtl $(XSTATE_BAD)/rtl
+	patch -p1 -d $(XSTATE_BAD) < tests/cases/xstate_irq_reset.patch
+	! ( $(call bench_run,$(XSTATE_BAD),$(addprefix $(XSTATE_BAD)/,$(RTL_FILES)),fabric_reset) ) > $(XSTATE_BAD)/verdict.log
+	cat $(XSTATE_BAD)/verdict.log
+	grep -q "irq is unknown" $(XSTATE_BAD)/fabric_reset.log
+
+# share of SLVT cells at each level
+
+check-vt: $(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST)
+	python3 -B checks/vt_share.py --limit $(SLVT_LIMIT_PCT) $(ENGINE)=$(CHECK_ENGINE_NETLIST) $(TOP)=$(CHECK_TOP_NETLIST)
+
+check-vt-negative:
+	mkdir -p $(CHECKS)
+	! python3 -B checks/vt_share.py --limit $(SLVT_LIMIT_PCT) $(ENGINE)=tests/cases/vt_slvt_over.v > $(CHECKS)/vt_negative.log
+	cat $(CHECKS)/vt_negative.log
+	grep -q "^FAIL vt $(ENGINE): SLVT 3 of 6 cells" $(CHECKS)/vt_negative.log
+
+# parasitic estimates of each placed level
+
+$(CHECKS)/parasitics/$(ENGINE).spef: checks/parasitics.tcl $(ENGINE_LAYOUT)/placed.def
+	mkdir -p $(@D)
+	LEFS="$(CHECK_LEFS)" LIBS="$(call check_cell_libs,SS) $(CHECK_MACRO_LIBS)" DEF=$(ENGINE_LAYOUT)/placed.def \
+	    RC=$(CHECK_PLATFORM)/setRC.tcl SPEF=$@ $(CHECK_LAYOUT_TOOL) checks/parasitics.tcl > $(@:.spef=.log) 2>&1 \
+	    || (tail -20 $(@:.spef=.log); exit 1)
+
+$(CHECKS)/parasitics/$(TOP).spef: checks/parasitics.tcl $(TOP_LAYOUT)/placed.def
+	mkdir -p $(@D)
+	LEFS="$(CHECK_LEFS) $(ENGINE_LAYOUT)/$(ENGINE).lef" \
+	    LIBS="$(call check_cell_libs,SS) $(CHECK_MACRO_LIBS) $(ENGINE_LAYOUT)/$(ENGINE)_SS.lib" \
+	    DEF=$(TOP_LAYOUT)/placed.def RC=$(CHECK_PLATFORM)/setRC.tcl SPEF=$@ \
+	    $(CHECK_LAYOUT_TOOL) checks/parasitics.tcl > $(@:.spef=.log) 2>&1 || (tail -20 $(@:.spef=.log); exit 1)
+
+# flat timing of both levels, one session for each corner and mode
+
+CHECK_CORNERS := SS FF
+CHECK_MODES := func shift
+
+# $(call flat_session,corner,mode)
+define flat_session
+$(CHECKS)/flat/$(CHECK_STAGE)/$(1)_$(2).rpt: checks/flat_timing.tcl constraints/$(TOP)_$(2).sdc $(CHECK_TOP_NETLIST) \
+	    $(CHECK_ENGINE_NETLIST) $(call check_spef,$(TOP),$(1)) $(call check_spef,$(ENGINE),$(1))
+	mkdir -p $$(@D)
+	LIBS="$(call check_cell_libs,$(1)) $(CHECK_MACRO_LIBS)" NETLISTS="$(CHECK_TOP_NETLIST) $(CHECK_ENGINE_NETLIST)" \
+	    TOP=$(TOP) BLOCK=$(ENGINE) SDC=constraints/$(TOP)_$(2).sdc SPEF=$(call check_spef,$(TOP),$(1)) \
+	    BLOCK_SPEF=$(call check_spef,$(ENGINE),$(1)) CORNER=$(1) MODE=$(2) STAGE=$(CHECK_STAGE) REPORT=$$@ \
+	    $(CHECK_TIMER) checks/flat_timing.tcl > $$(@:.rpt=.log) 2>&1 || (tail -20 $$(@:.rpt=.log); exit 1)
+endef
+$(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(eval $(call flat_session,$(corner),$(mode)))))
+
+CHECK_CLOCK_REPORTS := $(foreach corner,$(CHECK_CORNERS),$(CHECKS)/flat/$(CHECK_STAGE)/$(corner)_func.rpt)
+CHECK_FLAT_REPORTS := $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),\
+	$(CHECKS)/flat/$(CHECK_STAGE)/$(corner)_$(mode).rpt))
+
+check-clock: $(CHECK_CLOCK_REPORTS)
+	python3 -B checks/flat_report.py clock --clock clk --insertion-limit $(INSERTION_LIMIT_PS) \
+	    --skew-limit $(SKEW_LIMIT_PS) $(CHECK_CLOCK_REPORTS)
+
+# the same figures held to a limit of 1 ps, which no layout meets
+check-clock-negative: $(CHECK_CLOCK_REPORTS)
+	! python3 -B checks/flat_report.py clock --clock clk --insertion-limit 1 --skew-limit 1 $(CHECK_CLOCK_REPORTS) \
+	    > $(CHECKS)/clock_negative.log
+	cat $(CHECKS)/clock_negative.log
+	grep -q "^FAIL clock: insertion" $(CHECKS)/clock_negative.log
+
+check-flat: $(CHECK_FLAT_REPORTS)
+	python3 -B checks/flat_report.py crossing $(CHECK_FLAT_REPORTS)
+
+# a session report that ends after its clock sections
+check-flat-negative:
+	mkdir -p $(CHECKS)
+	! python3 -B checks/flat_report.py crossing tests/cases/flat_cut_short.rpt > $(CHECKS)/flat_negative.log
+	cat $(CHECKS)/flat_negative.log
+	grep -q "^FAIL flat timing: no section 'crossing setup propagated'" $(CHECKS)/flat_negative.log
+
+# gaps between the engines and between the hub and the engines
+
+check-channels: $(CHECK_TOP_DEF)
+	python3 -B checks/channels.py --def $(CHECK_TOP_DEF) --engine $(ENGINE) --limit $(CHANNEL_LIMIT_UM) \
+	    $(ENGINE_LAYOUT)/$(ENGINE).lef $(patsubst %,$(CHECK_PLATFORM)/lef/%.lef,$(CHECK_MACROS))
+
+# the placed top with its northern engines moved 2.5 um north
+check-channels-negative:
+	mkdir -p $(CHECKS)
+	! python3 -B checks/channels.py --def tests/cases/channels_wide.def --engine $(ENGINE) --limit $(CHANNEL_LIMIT_UM) \
+	    tests/cases/channels_wide.lef > $(CHECKS)/channels_negative.log
+	cat $(CHECKS)/channels_negative.log
+	grep -q "FAIL u_engine0 to u_engine2: north-south channel 12.490 um" $(CHECKS)/channels_negative.log
+
+.PHONY: check-own check-own-negative check-scan check-scan-negative check-xstate check-xstate-negative check-vt \
+	check-vt-negative check-clock check-clock-negative check-flat check-flat-negative check-channels \
+	check-channels-negative

@@ -34,11 +34,16 @@ $(ENGINE_LAYOUT)/stitch.odb: $(call sums,flow/engine/stitch.tcl) $(ENGINE_LAYOUT
 $(ENGINE_LAYOUT)/placed.odb: $(call sums,flow/engine/place.tcl) $(ENGINE_LAYOUT)/stitch.odb
 	$(call engine_stage,place)
 
-$(ENGINE_LAYOUT)/rast_engine.lef: $(call sums,flow/engine/abstract.tcl) $(ENGINE_LAYOUT)/placed.odb
-	$(call engine_stage,abstract)
+# The engine's views come from its placement in CI, which ends there, and
+# from its routed database (ENGINE_VIEW_FROM=final) for the routed top level
+# and the hand-off.
+ENGINE_VIEW_FROM ?= placed
 
-$(ENGINE_LAYOUT)/rast_engine_%.lib: $(call sums,flow/engine/timing_model.tcl) $(ENGINE_LAYOUT)/placed.odb
-	$(call stage,engine,timing_model,$(ENGINE_LAYOUT),$(ENGINE_NETLIST),$(ENGINE_SDC),CORNER=$*)
+$(ENGINE_LAYOUT)/rast_engine.lef: $(call sums,flow/engine/abstract.tcl) $(ENGINE_LAYOUT)/$(ENGINE_VIEW_FROM).odb
+	$(call engine_stage,abstract,VIEW_FROM=$(ENGINE_VIEW_FROM))
+
+$(ENGINE_LAYOUT)/rast_engine_%.lib: $(call sums,flow/engine/timing_model.tcl) $(ENGINE_LAYOUT)/$(ENGINE_VIEW_FROM).odb
+	$(call stage,engine,timing_model,$(ENGINE_LAYOUT),$(ENGINE_NETLIST),$(ENGINE_SDC),CORNER=$* VIEW_FROM=$(ENGINE_VIEW_FROM))
 	mv $(ENGINE_LAYOUT)/timing_model.log $(ENGINE_LAYOUT)/timing_model_$*.log
 
 ENGINE_VIEWS := $(ENGINE_LAYOUT)/rast_engine.lef $(foreach corner,$(CORNERS),$(ENGINE_LAYOUT)/rast_engine_$(corner).lib)
@@ -104,10 +109,86 @@ early-top-placed: $(TOP_LAYOUT)/placed.odb $(ENGINE_VIEWS)
 # by side, which keeps the whole within about 20 minutes.
 ci:
 	$(MAKE) check
-	$(MAKE) synth
-	$(MAKE) place-engine views-engine place-top
+	$(MAKE) -j2 check-mutants ci-layout
 	$(MAKE) -j3 equiv-engine-placed early-engine-placed early-top-placed
 	$(MAKE) check-floorplan
 
+# the mutants run only simulates, so it goes side by side with the layout
+ci-layout:
+	$(MAKE) synth
+	$(MAKE) place-engine views-engine place-top
+
 .PHONY: floorplan-engine stitch-engine place-engine views-engine floorplan-top stitch-top place-top \
-	layout pictures check-floorplan early-engine-placed early-top-placed ci
+	layout pictures check-floorplan early-engine-placed early-top-placed ci ci-layout
+
+# Clock tree, routing and the final database, outside CI. Each stage is judged
+# before the next: no overflow and timing near met at global routing.
+CTS_MAX_SKEW ?= 30
+LYT := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+KIT_GDS := $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*L_220121a.gds)
+KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*L_1x_220121a.lef) \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lef/fakeram*.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile*.lef)
+
+# The memories have no layout in the kit, so their cells stay empty.
+GDS_ALLOW_EMPTY := fake.*
+
+# $(call gds,layout folder,more LEF files,more GDS files)
+define gds
+	klayout -zz -r flow/gds.py -rd tech=$(LYT) -rd lefs="$(abspath $(KIT_LEFS) $(2))" \
+	    -rd design_def=$(1)/final.def -rd cells_gds="$(KIT_GDS) $(3)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
+	    -rd out=$(1)/final.gds > $(1)/gds.log 2>&1 || (tail -20 $(1)/gds.log; exit 1)
+endef
+
+$(ENGINE_LAYOUT)/cts.odb: $(call sums,flow/engine/cts.tcl) $(ENGINE_LAYOUT)/placed.odb
+	$(call engine_stage,cts,CTS_ARGS="$(PNR_CTS_ARGS)")
+
+$(ENGINE_LAYOUT)/global_route.odb: $(call sums,flow/engine/global_route.tcl) $(ENGINE_LAYOUT)/cts.odb
+	$(call engine_stage,global_route)
+
+$(ENGINE_LAYOUT)/route.odb: $(call sums,flow/engine/route.tcl) $(ENGINE_LAYOUT)/global_route.odb
+	$(call engine_stage,route)
+
+$(ENGINE_LAYOUT)/final.odb: $(call sums,flow/engine/final.tcl) $(ENGINE_LAYOUT)/route.odb
+	$(call engine_stage,final)
+
+$(ENGINE_LAYOUT)/final.gds: $(call sums,flow/gds.py) $(ENGINE_LAYOUT)/final.odb
+	$(call gds,$(ENGINE_LAYOUT))
+
+cts-engine: $(ENGINE_LAYOUT)/cts.odb
+global-route-engine: $(ENGINE_LAYOUT)/global_route.odb
+route-engine: $(ENGINE_LAYOUT)/route.odb
+final-engine: $(ENGINE_LAYOUT)/final.gds
+
+.PHONY: cts-engine global-route-engine route-engine final-engine
+
+$(TOP_LAYOUT)/cts.odb: $(call sums,flow/top/cts.tcl) $(TOP_LAYOUT)/placed.odb
+	$(call top_stage,cts,CTS_ARGS="$(PNR_CTS_ARGS)")
+
+$(TOP_LAYOUT)/global_route.odb: $(call sums,flow/top/global_route.tcl) $(TOP_LAYOUT)/cts.odb
+	$(call top_stage,global_route)
+
+$(TOP_LAYOUT)/route.odb: $(call sums,flow/top/route.tcl) $(TOP_LAYOUT)/global_route.odb
+	$(call top_stage,route)
+
+$(TOP_LAYOUT)/final.odb: $(call sums,flow/top/final.tcl) $(TOP_LAYOUT)/route.odb
+	$(call top_stage,final)
+
+$(TOP_LAYOUT)/final.gds: $(call sums,flow/gds.py) $(TOP_LAYOUT)/final.odb $(ENGINE_LAYOUT)/final.gds
+	$(call gds,$(TOP_LAYOUT),$(ENGINE_LAYOUT)/rast_engine.lef,$(ENGINE_LAYOUT)/final.gds)
+
+# The routed top level is placed on the views of the routed engine, which
+# are written before it.
+views-engine-final: $(ENGINE_LAYOUT)/final.gds
+	$(MAKE) ENGINE_VIEW_FROM=final views-engine
+
+cts-top: views-engine-final
+	$(MAKE) ENGINE_VIEW_FROM=final $(TOP_LAYOUT)/cts.odb
+global-route-top: views-engine-final
+	$(MAKE) ENGINE_VIEW_FROM=final $(TOP_LAYOUT)/global_route.odb
+route-top: views-engine-final
+	$(MAKE) ENGINE_VIEW_FROM=final $(TOP_LAYOUT)/route.odb
+final-top: views-engine-final
+	$(MAKE) ENGINE_VIEW_FROM=final $(TOP_LAYOUT)/final.gds
+
+.PHONY: views-engine-final cts-top global-route-top route-top final-top

@@ -19,3 +19,16 @@ place-17,rast_engine,a,synthesis at 9db2ffe (LANES 4),placed,45.0,0.0,,0.100 (pl
 place-18,rast_engine,b,synthesis at 9db2ffe (LANES 4),placed,56.1,0.0,,0.099 (placement),,11297,0.527,placement_reset_tree.rst
 place-19,scrubbird_rast,a,synthesis at 9db2ffe (LANES 4),placed,93.4,0.0,,0.096 (placement),,102878,0.81,placement_reset_tree.rst
 place-20,scrubbird_rast,b,synthesis at 9db2ffe (LANES 4),placed,-0.6,-0.6,,0.097 (placement),,99811,0.83,placement_reset_tree.rst
+route-21,rast_engine,a,synthesis at 375a907 (LANES 4),global route (detailed route stopped: no access to 840 macro pins),30.8,0.0,10.0,0,,11948,0.54,route_macro_pin_access.rst
+route-22,rast_engine,a,synthesis at 375a907 (LANES 4),detailed route,29.5,0.0,10.0,0,738,,,route_macro_pin_access.rst
+route-23,rast_engine,a,synthesis at 375a907 (LANES 4),detailed route,24.5,0.0,10.1,0,267,,,route_macro_pin_access.rst
+route-24,rast_engine,a,synthesis at 375a907 (LANES 4),final (extracted),44.0,0.0,7.8,0,0,11957,0.54,route_macro_pin_access.rst
+route-25,rast_engine,a,synthesis at 375a907 (LANES 4),final (extracted),45.9,0.0,7.0,0,0,11958,0.54,route_engine_signoff.rst
+route-26,scrubbird_rast,a,synthesis at 375a907 (LANES 4),clock tree,-177.7,-27702.1,-320.1,,,,,route_top_clock.rst
+route-27,scrubbird_rast,a,synthesis at 375a907 (LANES 4),clock tree,112.5,0.0,6.3,,,103378,0.81,route_top_clock.rst
+route-28,scrubbird_rast,a,synthesis at 375a907 (LANES 4),clock tree,-15.0,-37.7,-21.6,,,103458,0.81,route_top_clock.rst
+route-29,scrubbird_rast,a,synthesis at 375a907 (LANES 4),clock tree,81.7,0.0,4.8,,,103426,0.81,route_top_clock.rst
+route-30,scrubbird_rast,a,synthesis at 375a907 (LANES 4),global route (overflow),-168.2,-1047.4,9.8,5205,,104322,0.82,route_top_clock.rst
+route-31,scrubbird_rast,a,synthesis at 375a907 (LANES 4),global route (overflow),-142.9,-1512.3,10.0,300,,,,route_top_clock.rst
+route-32,scrubbird_rast,a,synthesis at 375a907 (LANES 4),global route (overflow),,,,28723,,,,route_top_clock.rst
+route-33,rast_engine,b,synthesis at 375a907 (LANES 4),final (extracted),47.0,0.0,8.0,0,0,11962,0.56,route_engine_signoff.rst

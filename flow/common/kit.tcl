@@ -64,6 +64,35 @@ proc read_kit_libs {{extra_libs {}}} {
   }
 }
 
+# The same for several corners, each in a scene of its own. The kit's memory
+# views serve every corner, and views holds the given ones by corner.
+proc read_kit_corners {corners {views {}}} {
+  global platform
+  define_corners {*}$corners
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend masters [[$inst getMaster] getName]
+    }
+  }
+  foreach corner $corners {
+    foreach lib [kit_liberty $corner] {
+      read_liberty -corner $corner $lib
+    }
+    foreach master [lsort -unique $masters] {
+      set lib $platform/lib/NLDM/$master.lib
+      if {[file exists $lib]} {
+        read_liberty -corner $corner $lib
+      }
+    }
+    if {[dict exists $views $corner]} {
+      foreach lib [dict get $views $corner] {
+        read_liberty -corner $corner $lib
+      }
+    }
+  }
+}
+
 proc kit_macro_libs {macros} {
   global platform
   foreach macro $macros {

@@ -114,3 +114,132 @@ proc drain_nets_over_engines {} {
   set_dont_touch $nets
   return [llength $nets]
 }
+
+# The tracks of a horizontal layer are shifted so that the pins of the given
+# macros lie on them. A macro placed exactly where the plan wants it, such as
+# flush with a core edge, otherwise leaves its pins between tracks, where the
+# router finds no way in.
+proc align_tracks_to_pins {block layer_name insts} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer_name]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set grid [$block findTrackGrid $tech_layer]
+  lassign [$grid getGridPatternX 0] x_origin x_count x_step
+  lassign [$grid getGridPatternY 0] y_origin y_count y_step
+  set phases {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] ne $tech_layer} {
+            continue
+          }
+          lassign [$iterm getAvgXY] found x y
+          lappend phases [expr {$y % $y_step}]
+        }
+      }
+    }
+  }
+  set phases [lsort -unique -integer $phases]
+  if {[llength $phases] != 1} {
+    error "pins of the macros on $layer_name lie at [llength $phases] phases of its track pitch: $phases"
+  }
+  odb::dbTrackGrid_destroy $grid
+  make_tracks $layer_name -x_offset [expr {double($x_origin) / $dbu}] -x_pitch [expr {double($x_step) / $dbu}] \
+    -y_offset [expr {double([lindex $phases 0]) / $dbu}] -y_pitch [expr {double($y_step) / $dbu}]
+  return [expr {double([lindex $phases 0]) / $dbu}]
+}
+
+# 1 when no track of the layer crosses a signal pin of the instances
+proc pins_clear_of_tracks {insts layer_name} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [[ord::get_db_block] findTrackGrid $tech_layer]
+  set vertical [expr {[$tech_layer getDirection] eq "VERTICAL"}]
+  if {$vertical} {
+    lassign [$grid getGridPatternX 0] origin count pitch
+  } else {
+    lassign [$grid getGridPatternY 0] origin count pitch
+  }
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set box [$iterm getBBox]
+      if {$vertical} {
+        set low [$box xMin]
+        set high [$box xMax]
+      } else {
+        set low [$box yMin]
+        set high [$box yMax]
+      }
+      set first [expr {$origin + int(ceil(double($low - $origin) / $pitch)) * $pitch}]
+      if {$first <= $high} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# The move across a layer's tracks, from 0 up to one pitch in database units,
+# that brings the signal pins of a macro on that layer onto the tracks; the
+# pitch comes second.
+proc pins_track_shift {inst layer_name} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [[ord::get_db_block] findTrackGrid $tech_layer]
+  set vertical [expr {[$tech_layer getDirection] eq "VERTICAL"}]
+  if {$vertical} {
+    lassign [$grid getGridPatternX 0] origin count pitch
+  } else {
+    lassign [$grid getGridPatternY 0] origin count pitch
+  }
+  set shifts {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq $tech_layer} {
+          lassign [$iterm getAvgXY] found x y
+          set along [expr {$vertical ? $x : $y}]
+          lappend shifts [expr {($origin - $along) % $pitch}]
+        }
+      }
+    }
+  }
+  set shifts [lsort -unique -integer $shifts]
+  if {[llength $shifts] != 1} {
+    error "pins of [$inst getName] on $layer_name lie at [llength $shifts] phases of its track pitch"
+  }
+  return [list [lindex $shifts 0] $pitch]
+}
+
+proc move_macro {inst dx dy} {
+  set status [$inst getPlacementStatus]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+  $inst setPlacementStatus $status
+}
+
+# Moves a memory east or west by the least whole nanometres after which no
+# track of the layer crosses its edge pins. A via from M5 into such a pin
+# brings M4 within the spacing of the memory's own M4 rails, which end 48 nm
+# inside its edge, and the router leaves faults there.
+proc clear_pins_of_tracks {inst layer_name} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set nm [expr {$dbu / 1000}]
+  for {set step 0} {$step < 100} {incr step} {
+    set dx [expr {($step % 2 ? -1 : 1) * (($step + 1) / 2) * $nm}]
+    move_macro $inst $dx 0
+    if {[pins_clear_of_tracks [list $inst] $layer_name]} {
+      return $dx
+    }
+    move_macro $inst [expr {-$dx}] 0
+  }
+  error "no place near [$inst getName] keeps its pins off the $layer_name tracks"
+}

@@ -64,3 +64,23 @@ set hclk_chains 1
 # to, 3 um inside the kit's rule of 30 um
 set tap_distance 25.0
 set tap_reach 27.0
+
+# Clock trees are estimated on M5, where they are routed, rather than on the
+# kit's mean clock wire, which has over twice its resistance.
+set clock_wire_layer M5
+set clock_buffer BUFx12f_ASAP7_75t_SL
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set timing_corners {SS FF}
+set hold_margin 10.0
+set memory_masters {fakeram* fakeregfile*}
+set port_buffer BUFx4_ASAP7_75t_L
+set trunk_step 60.0
+
+# routing
+set routing_adjustment 0.25
+set filler_masters {}
+foreach vt {L SL} {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_masters ${size}_ASAP7_75t_$vt
+  }
+}

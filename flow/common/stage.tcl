@@ -7,6 +7,7 @@ source $flow_dir/common/taps.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/pins.tcl
 source $flow_dir/common/reports.tcl
+source $flow_dir/common/clock.tcl
 
 set rev $::env(REV)
 set results $::env(RESULTS)

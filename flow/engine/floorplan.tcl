@@ -31,7 +31,10 @@ kit_tracks
 # Accumulator macros flush with the north edge of the core, one over the
 # column of each lane. Neighbouring lanes put their macros back to back, so
 # that each macro's pins face its own lane and the rows between pairs stay
-# wide enough for the stock taps.
+# wide enough for the stock taps. The router reaches their edge pins only
+# where no M5 track crosses them, since a via from M5 into a pin brings M4
+# within the spacing of the macro's own M4 rails, which end 48 nm inside the
+# edge; the common edge of a pair moves by whole sites until none does.
 set macros {}
 foreach inst [$block getInsts] {
   if {[string match $engine_macro_master [[$inst getMaster] getName]]} {
@@ -50,14 +53,30 @@ foreach {left right} $macros {
   set master [[$block findInst $left] getMaster]
   set macro_w [expr {double([$master getWidth]) / $dbu}]
   set macro_h [expr {double([$master getHeight]) / $dbu}]
-  set boundary [snap_track [expr {$margin_x + ($index + 1) * $column}] 0 $site_width]
   set y [expr {$core_top - $macro_h}]
-  place_macro -macro_name $left -location [list [expr {$boundary - $macro_w}] $y] -orientation R0 -exact
-  place_macro -macro_name $right -location [list $boundary $y] -orientation MY -exact
+  set target [snap_track [expr {$margin_x + ($index + 1) * $column}] 0 $site_width]
+  foreach step {0 1 -1 2 -2 3 -3 4 -4} {
+    set boundary [expr {$target + $step * $site_width}]
+    foreach name [list $left $right] {
+      [$block findInst $name] setPlacementStatus NONE
+    }
+    place_macro -macro_name $left -location [list [expr {$boundary - $macro_w}] $y] -orientation R0 -exact
+    place_macro -macro_name $right -location [list $boundary $y] -orientation MY -exact
+    set clear [pins_clear_of_tracks [list [$block findInst $left] [$block findInst $right]] M5]
+    if {$clear} {
+      break
+    }
+  }
+  if {!$clear} {
+    error "no place near $boundary um keeps the pins of $left and $right off the M5 tracks"
+  }
 }
+set macro_insts {}
 foreach name $macros {
   [$block findInst $name] setPlacementStatus FIRM
+  lappend macro_insts [$block findInst $name]
 }
+puts "M4 tracks from [align_tracks_to_pins $block M4 $macro_insts] um, through the macro pins"
 
 # rows and taps
 cut_rows -halo_width_x $engine_macro_halo -halo_width_y $engine_macro_halo

@@ -93,6 +93,29 @@ if {2 * $parambuf_h > $height} {
   error "parameter buffer columns do not fit the die height $height"
 }
 
+# Macro pins on the tracks of their layers, by moves of a few nanometres.
+# West engines move east and east engines west, so that the vertical channel
+# never widens, and the tile lists move away from the horizontal channel.
+# Memories also keep their edge pins clear of the M5 tracks.
+foreach name $engines {
+  set inst [$block findInst $name]
+  lassign [pins_track_shift $inst $engine_pin_layer] shift pitch
+  if {[lindex [dict get $corners $name] 0] == $east_x && $shift > 0} {
+    set shift [expr {$shift - $pitch}]
+  }
+  move_macro $inst $shift 0
+}
+foreach name [concat $parambuf $tilelist] {
+  set inst [$block findInst $name]
+  lassign [pins_track_shift $inst M4] shift pitch
+  if {$name eq [lindex $tilelist 0] && $shift > 0} {
+    set shift [expr {$shift - $pitch}]
+  }
+  move_macro $inst 0 $shift
+  set dx [clear_pins_of_tracks $inst M5]
+  puts "$name moved by $dx, $shift database units onto its tracks"
+}
+
 # rows and taps
 cut_rows -halo_width_x $top_macro_halo -halo_width_y $top_macro_halo
 place_tapcells -master TAPCELL_ASAP7_75t_L -distance $tap_distance

@@ -1,0 +1,280 @@
+proc macro_clock_pins {block patterns} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$master getName]]} {
+        foreach iterm [$inst getITerms] {
+          if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+            lappend pins $iterm
+          }
+        }
+        break
+      }
+    }
+  }
+  return $pins
+}
+
+# Memory clock pins leave the clock net while the tree is built, so that the
+# builder does not give them a macro tree of their own, and join the register
+# tree after it.
+proc detach_macro_clocks {block patterns} {
+  set detached {}
+  foreach iterm [macro_clock_pins $block $patterns] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lappend detached [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+  return $detached
+}
+
+# a net that a clock port drives through buffers alone, with no clock gate
+proc ungated_clock_net {net port} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq $port}]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![single_input_cell $inst]} {
+      return 0
+    }
+    set net [[input_iterm $inst] getNet]
+  }
+  return 0
+}
+
+# Drivers of the leaf nets of the ungated tree of a port, with their places.
+proc clock_leaves {block port} {
+  set leaves {}
+  set seen [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![ungated_clock_net $net $port]} {
+      continue
+    }
+    lappend leaves [list [$driver getInst] {*}[inst_center [$driver getInst]]]
+  }
+  return $leaves
+}
+
+# Each memory gets a leaf buffer of its own beside its clock pins, fed from
+# the net that feeds the nearest register leaf, so that it is clocked with the
+# registers around it. On a register leaf its pins, 25 fF each, would slow
+# that leaf's edges several times over.
+proc attach_macro_clocks {block detached port} {
+  set leaves [clock_leaves $block $port]
+  if {[llength $leaves] == 0} {
+    error "no leaf of the $port tree to hang the memory clocks on"
+  }
+  set by_inst [dict create]
+  foreach item $detached {
+    lassign $item iterm
+    dict lappend by_inst [[$iterm getInst] getName] $iterm
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  dict for {name iterms} $by_inst {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set x [expr {$x / [llength $iterms]}]
+    set y [expr {$y / [llength $iterms]}]
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf inst leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set nearest $inst
+      }
+    }
+    set feed [[input_iterm $nearest] getNet]
+    set buffer_name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} $name _]"
+    set buffer [odb::dbInst_create $block [$nearest getMaster] $buffer_name]
+    set net [odb::dbNet_create $block "${buffer_name}_net"]
+    $net setSigType CLOCK
+    [input_iterm $buffer] connect $feed
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "$name: clock from [$feed getName] through $buffer_name, [format %.1f [expr {double($best) / $dbu}]] um from leaf [$nearest getName]"
+  }
+}
+
+# insertion delay and skew of each clock at each corner
+proc report_clock_tree {name corners} {
+  global results
+  set out [open $results/$name.clock w]
+  foreach corner $corners {
+    puts $out "corner $corner"
+    with_output_to_variable text {
+      report_clock_latency -corner $corner -digits 1
+      report_clock_skew -corner $corner -digits 1
+      report_clock_skew -hold -corner $corner -digits 1
+    }
+    puts $out $text
+  }
+  close $out
+}
+
+proc place_near {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# A buffer at every port that reaches logic directly, such as a scan output
+# that the stitch joined to its last register after the ports were buffered.
+# Sign-off asks for one at each port that switches, and later repairs leave
+# these alone.
+proc buffer_bare_ports {block master_name skip} {
+  set master [find_master $master_name]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $skip} {
+      continue
+    }
+    set bare 0
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set bare 1
+        }
+      }
+    } else {
+      set driver [net_driver $net]
+      set bare [expr {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+        || [llength [$net getITerms]] > 1}]
+    }
+    if {!$bare} {
+      continue
+    }
+    set name "port_buffer_[incr added]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set inner [odb::dbNet_create $block "${name}_net"]
+    set input [input_iterm $buffer]
+    set output ""
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      $input connect $net
+      $output connect $inner
+    } else {
+      $bterm disconnect
+      $bterm connect $inner
+      $input connect $net
+      $output connect $inner
+    }
+    place_near $buffer {*}[bterm_center $bterm]
+    $buffer setDoNotTouch 1
+    puts "[$bterm getName]: $name"
+  }
+  return $added
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc point_along {points distance} {
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $length && $length > 0} {
+      set share [expr {$distance / $length}]
+      return [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+    }
+    set distance [expr {$distance - $length}]
+  }
+  return [lindex $points end]
+}
+
+proc path_length {points} {
+  set length 0.0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+
+# Lays a chain of buffers along a path of points in microns, evenly at most
+# a step apart with the last at its end, fed from a net; returns the net of
+# the last buffer.
+proc lay_trunk {block feed points step master_name prefix} {
+  set master [find_master $master_name]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set length [path_length $points]
+  set count [expr {max(1, int(ceil($length / $step)))}]
+  set net $feed
+  for {set index 1} {$index <= $count} {incr index} {
+    lassign [point_along $points [expr {$length * $index / $count}]] x y
+    set name "${prefix}_$index"
+    set buffer [odb::dbInst_create $block $master $name]
+    [input_iterm $buffer] connect $net
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [output_iterm $buffer] connect $net
+    place_near $buffer [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setDoNotTouch 1
+  }
+  puts "$prefix: $count buffers over [format %.1f $length] um"
+  return $net
+}
+
+# Placement regions keep the tree builder's and the repairs' new cells out of
+# their rows; once the cells are placed they are dropped.
+proc drop_regions {block} {
+  set count 0
+  foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+    incr count
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+  return $count
+}

@@ -1,0 +1,42 @@
+source [file dirname [info script]]/../common/stage.tcl
+
+read_db $results/placed.odb
+read_kit_corners $timing_corners
+kit_setup
+read_constraints $::env(SDC)
+set block [ord::get_db_block]
+
+set_routing_layers -signal M2-[lindex $engine_layers 1] -clock M4-[lindex $engine_layers 1]
+set_wire_rc -clock -layer $clock_wire_layer
+
+puts "ports given a buffer: [buffer_bare_ports $block $port_buffer clk]"
+global_connect
+detailed_placement
+
+# tree
+set memory_clocks [detach_macro_clocks $block $memory_masters]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer {*}$::env(CTS_ARGS)
+attach_macro_clocks $block $memory_clocks clk
+global_connect
+
+# Port budgets count from the mean arrival at the registers, which exists
+# only now that the tree is built.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_tree cts_tree $timing_corners
+
+# repair
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+check_supplies $block
+
+estimate_parasitics -placement
+report_clock_tree cts $timing_corners
+report_stage cts
+puts "cts: worst hold slack [format %.1f [worst_slack -min]] ps"
+save_stage cts

@@ -1,0 +1,29 @@
+source [file dirname [info script]]/../common/stage.tcl
+
+read_db $results/route.odb
+read_kit_corners $timing_corners
+kit_setup
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# checks
+check_placement
+check_supplies $block
+drt::check_drc -output_file $results/final_drc.rpt
+puts "final: antenna violations [check_antennas]"
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+save_stage final 1
+write_verilog $results/final.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/final.spef
+foreach corner $timing_corners {
+  read_spef -corner $corner $results/final.spef
+}
+report_clock_tree final $timing_corners
+report_stage final
+puts "final: worst hold slack [format %.1f [worst_slack -min]] ps"

@@ -1,0 +1,111 @@
+source [file dirname [info script]]/../common/stage.tcl
+
+set engine_results $::env(ENGINE_RESULTS)
+read_db $results/placed.odb
+set views [dict create]
+foreach corner $timing_corners {
+  dict set views $corner [list $engine_results/rast_engine_$corner.lib]
+}
+read_kit_corners $timing_corners $views
+kit_setup
+read_constraints $::env(SDC)
+set block [ord::get_db_block]
+
+set_routing_layers -signal M2-[lindex $top_layers 1] -clock M4-[lindex $top_layers 1]
+set_wire_rc -clock -layer $clock_wire_layer
+drain_nets_over_engines
+
+puts "placement regions dropped: [drop_regions $block]"
+puts "ports given a buffer: [buffer_bare_ports $block $port_buffer {clk hclk}]"
+global_connect
+detailed_placement
+
+# Channel centre lines from the outlines of the 2 x 2 engines: the vertical
+# channel between the west engines' east edge and the east engines' west edge,
+# the horizontal one likewise, and the south strip under them.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set engines {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rast_engine"} {
+    set box [$inst getBBox]
+    lappend engines $inst
+    lappend lefts [$box xMin]
+    lappend rights [$box xMax]
+    lappend bottoms [$box yMin]
+    lappend tops [$box yMax]
+  }
+}
+set channel_x [expr {([tcl::mathfunc::min {*}$rights] + [tcl::mathfunc::max {*}$lefts]) / 2.0 / $dbu}]
+set channel_y [expr {([tcl::mathfunc::min {*}$tops] + [tcl::mathfunc::max {*}$bottoms]) / 2.0 / $dbu}]
+set strip_y [expr {[tcl::mathfunc::min {*}$bottoms] / 2.0 / $dbu}]
+puts "clock trunk: strip at y $strip_y, vertical channel at x $channel_x, horizontal channel at y $channel_y"
+
+# The memories leave the clock net while the trunk and tree are built.
+set memory_clocks [detach_macro_clocks $block $memory_masters]
+
+# The engine clock pins leave the port's net for the trunk.
+set clock_net [[$block findBTerm clk] getNet]
+set engine_pins {}
+foreach inst $engines {
+  set pin [$inst findITerm clk]
+  $pin disconnect
+  lappend engine_pins $pin
+}
+
+# Trunk from the corner pin east along the south strip and north up the
+# vertical channel to the crossing of the channels.
+lassign [bterm_center [$block findBTerm clk]] port_x port_y
+set port_x [expr {double($port_x) / $dbu}]
+set port_y [expr {double($port_y) / $dbu}]
+set crossing [lay_trunk $block $clock_net [list [list $port_x $port_y] [list $port_x $strip_y] \
+  [list $channel_x $strip_y] [list $channel_x $channel_y]] $trunk_step $clock_root_buffer clock_trunk]
+
+# Equal branches east and west along the horizontal channel, each ending
+# between the two engine clock pins that face each other across it.
+foreach side {west east} {
+  set pins {}
+  set xs {}
+  foreach pin $engine_pins {
+    lassign [$pin getAvgXY] found x y
+    if {($x < $channel_x * $dbu) == ($side eq "west")} {
+      lappend pins $pin
+      lappend xs $x
+    }
+  }
+  set branch_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+  set end [lay_trunk $block $crossing [list [list $channel_x $channel_y] [list $branch_x $channel_y]] \
+    $trunk_step $clock_root_buffer clock_branch_$side]
+  foreach pin $pins {
+    $pin connect $end
+  }
+}
+
+global_connect
+detailed_placement
+
+# The tree builder makes the top level's own tree from the port, beside the
+# trunk, and balances it against the trunk and the engines' own insertion
+# delay, which their timing views give.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer {*}$::env(CTS_ARGS)
+attach_macro_clocks $block $memory_clocks clk
+global_connect
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_tree cts_tree $timing_corners
+
+# repair
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+check_supplies $block
+
+estimate_parasitics -placement
+report_clock_tree cts $timing_corners
+report_stage cts
+puts "cts: worst hold slack [format %.1f [worst_slack -min]] ps"
+save_stage cts

@@ -5,7 +5,7 @@ Runs route-25 and route-33 took the engine of both revisions from placement
 to GDS with ``make REV=a final-engine`` and ``make REV=b final-engine``, and
 wrote its abstract and its SS, TT and FF timing views from the routed
 database with ``make ENGINE_VIEW_FROM=final views-engine``, one corner a
-session. Revision a then ran the whole sign-off.
+session. Both revisions then ran the whole sign-off.
 
 Flow
 ----
@@ -58,38 +58,57 @@ The engine's timing views of revision a carry its tree, rising, as 147 to
 168 ps (min) and 189 to 211 ps (max) at SS and 97 to 140 ps at FF, by input
 slew.
 
-Sign-off of revision a
-----------------------
+Sign-off
+--------
 
-``signoff run signoff/rast_engine.toml -D rev=a`` took 40 minutes. Every item
-of every check passed; each check still reads FAIL only because its row in
-signoff/pending no longer covers a failure (``nothing fails under the pending
-row rast_engine:CHECK: remove the row``), for antenna, placement, grid,
-structure, macros, coverage, crossings, equiv, electrical, parasitics, slack,
-corners, lvs, rtl, routing, exceptions, constrained, clocks, sdc, gatesim,
-drc, mutants, power and ir. ``record`` is open: runs/signoff.csv has no row.
+``signoff run signoff/rast_engine.toml -D rev=a`` (and ``rev=b``) took 40
+minutes each. Every item of every check passed in both; each check still
+reads FAIL only because its row in signoff/pending no longer covers a
+failure (``nothing fails under the pending row rast_engine:CHECK: remove the
+row``), for antenna, placement, grid, structure, macros, coverage, crossings,
+equiv, electrical, parasitics, slack, corners, lvs, rtl, routing,
+exceptions, constrained, clocks, sdc, gatesim, drc, mutants, power and ir.
+``record`` is open: runs/signoff.csv has no row.
 
 .. list-table::
    :header-rows: 1
 
    * - sign-off figure
-     - value
+     - revision a
+     - revision b
    * - setup slack, func SS (ns)
      - 0.0538
+     - 0.0529
    * - hold slack, func FF (ns)
      - 0.0072
-   * - mean clock arrival SS / TT / FF (ns)
-     - 0.184 / 0.141 / 0.119
+     - 0.0067
+   * - mean clock arrival, SS (ns)
+     - 0.184 (TT 0.141, FF 0.119)
+     - 0.180
    * - clock skew, port skew (ns)
      - 0.0226, 0.0083
+     - 0.0191, 0.0065
    * - clock slew (ps)
      - 26.2
+     - 26.9
    * - router violations, DRC violations (stock markers)
      - 0, 0 (28,555)
+     - 0, 0 (27,347)
    * - IR drop (limit 1%)
-     - 0.67%, 4.7 mV
+     - 0.67%
+     - 0.38%
    * - power (mW), of which memories
      - 44.6, 23.5
+     - 44.7
+   * - utilization (cells, taps and macros)
+     - 53.9%
+     - 55.8%
+
+The GDS files that sign-off read carried KLayout's write time in their
+headers. The merge now writes no timestamps, so that the same layout gives
+the same file, and both GDS files were streamed again from unchanged DEFs; a
+new sign-off run is needed for the top level's ``levels`` check to find the
+engine's run on those files.
 
 The quick run ``--only slack,electrical,clocks`` before the port buffers
 failed electrical on ``port_buffers`` (drn_ready, rec_valid, scan_out[0..7]);

@@ -67,5 +67,5 @@ Results
      - 0
 
 Revision b's pairs take the same rule (common edges at 52.542 and 154.926
-um); its routing was not run. The two back-to-back macros of a pair abut,
+um), and its detailed routing also ended with no violation. The two back-to-back macros of a pair abut,
 which the router's checker notes (DRT-9957) but does not mark.

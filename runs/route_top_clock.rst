@@ -101,5 +101,9 @@ over an engine to the engine's pin at the channel, and
 ``scan_in[37] -> u_pixwr...stored[70]/SI`` (-74.9 ps) from the north edge to
 the south strip. Every functional path meets timing. Hold is +9.8 ps.
 
+Revision b behaves alike (route-34, route-35): +55.7 ps after the tree,
+and at global routing -113.1 ps (TNS -578.2 ps, all on scan ports), hold
+-1.5 ps and an overflow of 4,901 in the same part of the strip.
+
 Not run: detailed routing, extraction, fill and GDS of the top level, and
 flat timing across both levels.

@@ -32,3 +32,5 @@ route-30,scrubbird_rast,a,synthesis at 375a907 (LANES 4),global route (overflow)
 route-31,scrubbird_rast,a,synthesis at 375a907 (LANES 4),global route (overflow),-142.9,-1512.3,10.0,300,,,,route_top_clock.rst
 route-32,scrubbird_rast,a,synthesis at 375a907 (LANES 4),global route (overflow),,,,28723,,,,route_top_clock.rst
 route-33,rast_engine,b,synthesis at 375a907 (LANES 4),final (extracted),47.0,0.0,8.0,0,0,11962,0.56,route_engine_signoff.rst
+route-34,scrubbird_rast,b,synthesis at 375a907 (LANES 4),clock tree,55.7,0.0,4.4,,,,,route_top_clock.rst
+route-35,scrubbird_rast,b,synthesis at 375a907 (LANES 4),global route (overflow),-113.1,-578.2,-1.5,4901,,101349,0.84,route_top_clock.rst

@@ -29,7 +29,7 @@ proc detach_macro_clocks {block patterns} {
     if {$net eq "NULL"} {
       continue
     }
-    lappend detached [list $iterm [$net getName]]
+    lappend detached $iterm
     $iterm disconnect
   }
   return $detached
@@ -86,8 +86,7 @@ proc attach_macro_clocks {block detached port} {
     error "no leaf of the $port tree to hang the memory clocks on"
   }
   set by_inst [dict create]
-  foreach item $detached {
-    lassign $item iterm
+  foreach iterm $detached {
     dict lappend by_inst [[$iterm getInst] getName] $iterm
   }
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -116,16 +115,11 @@ proc attach_macro_clocks {block detached port} {
     set net [odb::dbNet_create $block "${buffer_name}_net"]
     $net setSigType CLOCK
     [input_iterm $buffer] connect $feed
-    foreach iterm [$buffer getITerms] {
-      if {[$iterm isOutputSignal]} {
-        $iterm connect $net
-      }
-    }
+    [output_iterm $buffer] connect $net
     foreach iterm $iterms {
       $iterm connect $net
     }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    place_near $buffer $x $y
     puts "$name: clock from [$feed getName] through $buffer_name, [format %.1f [expr {double($best) / $dbu}]] um from leaf [$nearest getName]"
   }
 }
@@ -182,12 +176,7 @@ proc buffer_bare_ports {block master_name skip} {
     set buffer [odb::dbInst_create $block $master $name]
     set inner [odb::dbNet_create $block "${name}_net"]
     set input [input_iterm $buffer]
-    set output ""
-    foreach iterm [$buffer getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set output $iterm
-      }
-    }
+    set output [output_iterm $buffer]
     if {[$bterm getIoType] eq "INPUT"} {
       foreach iterm [$net getITerms] {
         $iterm disconnect

@@ -47,9 +47,11 @@ early: synth
 signoff:
 	status=0; \
 	for rev in a b; do \
-	    $(MAKE) REV=$$rev layout || status=1; \
+	    $(MAKE) REV=$$rev final-engine views-engine-final || status=1; \
 	    signoff run signoff/$(ENGINE).toml -D rev=$$rev || status=1; \
+	    $(MAKE) REV=$$rev final-top || status=1; \
 	    signoff run signoff/$(TOP).toml -D rev=$$rev || status=1; \
+	    $(MAKE) -k REV=$$rev CHECK_STAGE=final check-own || status=1; \
 	done; \
 	exit $$status
 

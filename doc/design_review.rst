@@ -5,6 +5,7 @@ The architecture plan was reviewed against the requirements before design
 work began. Each finding below came with a concrete failing case. The plan
 was corrected as the fix column says, and the last column names the bench run
 (``+test=NAME``) or the flow step that covers the finding. A cover marked *open* has not run yet.
+Findings R13 to R15 came from a second review of the plan.
 
 .. list-table::
    :header-rows: 1
@@ -114,3 +115,40 @@ was corrected as the fix column says, and the last column names the bench run
      - The pins are spread over about 40 um of the south edge.
      - ``make check-floorplan``, which holds every ``px_*`` pin to the span
        about the vertical channel (runs place-19 and place-20)
+   * - R13
+     - Eight tiles open at once (a continued part sent, the last not yet)
+       fill both open-tile slots of every engine, so each engine has two
+       tiles outstanding. A ninth, new tile then waits for a free engine
+       forever, because the later parts that would free one come after it
+       in list order. Five open tiles leave room and do not stall.
+     - serious
+     - The sort engine starts no new tile while eight are open. A new
+       tile's part that meets eight open tiles is walked without sending
+       anything and raises ERROR.TILE_LIMIT.
+     - ``+test=split``, cases ``five_open`` and ``tile_limit``: the
+       dispatcher stalled on ``tile_limit`` before the fix, and both pass
+       after it
+   * - R14
+     - The list memory fills with the last parts of three open tiles
+       (128 entries each) and a new tile of 120 entries, so the header of
+       the fourth open tile's last part is dropped. Its engine never gets
+       the tile's end and holds the tile and its accumulator half for good.
+     - serious
+     - After walking a batch that lost a header, the dispatcher sends every
+       open tile a part start and a last part end without records and
+       frees its slot. The link rule keeps a batch's list words within 256,
+       which parts of at most 126 entries allow four at a time.
+     - ``+test=split``, case ``close_out``: two tiles were wrong and the
+       run stalled before the fix, and it passes after it
+   * - R15
+     - A read of ERROR in the cycle after a write that clears a bit returns
+       the fabric copy, which still holds the bit until the clear has
+       crossed into the core and a later copy has crossed back, about ten
+       ``hclk`` cycles.
+     - minor
+     - The fabric side hides the written bits from ERROR reads, from the
+       write's data phase until the second copy captured after the clear's
+       acknowledge, with no wait state.
+     - ``+test=ahb``: back-to-back writes and reads of CTRL, IRQ_STATUS,
+       IRQ_ENABLE and ERROR, then a read of ERROR in each of the next 40
+       cycles; ten reads showed the cleared bit before the fix, none after

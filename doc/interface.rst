@@ -179,12 +179,17 @@ Errors within a batch:
    * - a list beat that needs a 257th or later list word, or a stray body
        beat
      - beat dropped, ERROR.LIST_OVERFLOW set, credit returned; the part
-       whose header was dropped is not rendered
+       whose header was dropped is not rendered, and once the batch has been
+       broadcast every open tile is drained with the entries received so far
+       (a later part of such a tile is then rendered as a new tile)
    * - an entry at or beyond the batch's record count, or with bits
        ``[15:9]`` set
      - entry skipped when the tile is rendered, ERROR.BAD_ENTRY set
    * - a beat without credit
      - beat dropped, ERROR.NO_CREDIT set, no credit returned
+   * - a part of a new tile while eight tiles are open
+     - part not rendered, ERROR.TILE_LIMIT set, its entries still checked;
+       a later part of that tile is rendered as a new tile
 
 Tiles and list parts
 ~~~~~~~~~~~~~~~~~~~~
@@ -198,6 +203,15 @@ last part. The sort engine sends no other list for that tile until the last
 part has been sent. Within a tile, Gaussians are composited in entry order,
 first part first. A tile whose entries blend no pixel is drained as
 transparent pixels.
+
+A tile is open from its first part with the continued flag until its last
+part has been sent. The sort engine starts no new tile while eight tiles are
+open. Each engine holds at most two tiles, so with eight open every engine
+waits for a later part, and later parts come behind the new tile in list
+order. The list words of a batch, one per header and one per two entries of
+each part, must fit its 256 words, or a header is lost and the open tiles are
+closed early (table above). Parts of at most 126 entries let four parts fit
+one batch.
 
 When every pixel of a tile is done (transmittance below the cutoff), the
 remaining entries of the tile are skipped. Their results would not change.
@@ -240,7 +254,9 @@ A tile leaves as 32 consecutive beats, in order of pixel row and then half
 row, with no beat of another tile among them. Tiles of different engines may
 leave in any order, and tiles of one engine leave in the order of their
 rendering. Every tile of a list is drained exactly once, after its last part.
-Pixel alpha is 1 - T scaled to 255, and color is the composited sum, as the
+The exception is a tile closed after a lost list header, which is drained at
+once and drained again as a new tile if a later part of it follows. Pixel
+alpha is 1 - T scaled to 255, and color is the composited sum, as the
 specification's Numerics section gives.
 
 AHB-Lite slave
@@ -359,7 +375,7 @@ Registers
      - RW1C, core
      - 0
      - ``[0]`` RECORD_OVERFLOW, ``[1]`` LIST_OVERFLOW, ``[2]`` BAD_ENTRY,
-       ``[3]`` NO_CREDIT
+       ``[3]`` NO_CREDIT, ``[4]`` TILE_LIMIT
    * - 0x018
      - BATCHES
      - RO, core
@@ -377,12 +393,14 @@ one ``hclk`` cycle after that term changes.
 
 The core registers (ERROR, BATCHES, TILES) live in the ``clk`` domain. The
 fabric side keeps a copy of them that is refreshed continuously, a few cycles
-of either clock behind, and reads return that copy. A read of ERROR just after
-a write that clears it can still return the old bits. A write of ones to ERROR
-is sent to the core and clears those bits there. When an error is flagged in
-the same core cycle as the clear arrives, the bit stays set. In IRQ_STATUS,
-when a core event and a write of 1 to the same bit meet in one ``hclk`` cycle,
-the bit stays set.
+of either clock behind, and reads return that copy. A write of ones to ERROR
+is sent to the core and clears those bits there. A read of ERROR whose address
+phase is the write's data phase or later returns the written bits as 0 until
+a copy taken after the clear has reached the fabric side, so a cleared bit is
+never read again from an older copy. When an error is flagged in the same
+core cycle as the clear arrives, or later, the bit is set again and reads show
+it once that copy has arrived. In IRQ_STATUS, when a core event and a write of
+1 to the same bit meet in one ``hclk`` cycle, the bit stays set.
 
 Resets of one domain
 --------------------

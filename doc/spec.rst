@@ -150,7 +150,8 @@ The intake stores batch k's records in arrival order as positions 0 to 511 of
 half (k mod 2), and its list beats as 32-bit words of list memory (k mod 2).
 A list header takes one word and its entries take one word per two entries.
 When the batch end is stored, the intake closes the batch and passes its
-record count and word count to the dispatcher.
+record count, its word count and whether it dropped a list header to the
+dispatcher.
 
 The first beat of a batch is held at the head of the FIFO while ENABLE, as
 seen by the core, is 0, or while the batch of the same parity is still closed.
@@ -193,6 +194,20 @@ not full. From then on the part's remaining entries are skipped and cost no
 credit. A later part of a tile whose slot is marked full sends its part start
 and part end but none of its records.
 
+An engine with both slots taken has two tiles outstanding and can be freed
+only by a later part. When all eight slots are taken, a part of a new tile
+could therefore wait indefinitely, since the later parts come behind it in
+list order. The dispatcher drops such a part instead. It walks its entries,
+checking them as usual, sends nothing, takes no credit and raises TILE_LIMIT.
+A later part of a dropped tile finds no slot and is sent as a new tile.
+
+After walking a batch in which the intake dropped a list header, the
+dispatcher closes every open tile, because the lost header may have been a
+last part. For each taken slot, lowest first, it sends the slot's engine a
+part start (later part) and a part end with the last flag, with no records,
+and frees the slot. The engine drains the tile with what it holds, and a later
+part of the tile is sent as a new tile.
+
 Credits
 ~~~~~~~
 
@@ -216,7 +231,10 @@ List parts
 A tile whose list does not fit one batch is sent in parts, each in a later
 batch, with the continued flag set on every part but the last. Later parts go
 to the engine that holds the tile, which keeps the tile's accumulator half,
-touched bits and done bits, and drains the tile only after its last part.
+touched bits and done bits, and drains the tile only after its last part. The
+link allows eight open tiles at a time, one for each slot of the dispatcher,
+and a batch's list words must fit its list memory (interface document,
+section "Tiles and list parts").
 
 The coverage unit claims an accumulator half at the part start of a new tile.
 It needs a free half, one not claimed since it was last drained, and both are
@@ -415,11 +433,11 @@ core notice    ``clk`` to ``hclk``   level through ``u_core_notice_sync``, retur
                                      through ``u_core_notice_return``
 fabric notice  ``hclk`` to ``clk``   level through ``u_fabric_notice_sync``, returned
                                      through ``u_fabric_notice_return``
-mirror         ``clk`` to ``hclk``   72-bit snapshot (two event bits, ENABLED, BUSY,
+mirror         ``clk`` to ``hclk``   73-bit snapshot (two event bits, ENABLED, BUSY,
                                      ERROR, BATCHES, TILES) held stable while a request
                                      crosses through ``u_mirror_req_sync``, acknowledged
                                      through ``u_mirror_ack_sync``
-error clear    ``hclk`` to ``clk``   four bits held stable while a request crosses
+error clear    ``hclk`` to ``clk``   five bits held stable while a request crosses
                                      through ``u_clear_req_sync``, acknowledged through
                                      ``u_clear_ack_sync``
 =============  ====================  ===================================================
@@ -432,6 +450,13 @@ while the other side's notice is up. A snapshot that meets a fabric reset is
 withdrawn and its events stay pending. The fabric copy is cleared while the
 core is in reset and outlives a fabric reset. Every path between the clocks is
 bounded to one period of the capturing clock and has no hold check.
+
+Reads of ERROR hide the bits that a write cleared, from the write's data
+phase until the second capture after the fabric side has seen the clear's
+acknowledge. The first capture may carry a snapshot that the core took before
+it applied the clear, but the core starts the next snapshot only after that
+capture has been acknowledged. A fabric reset and the core notice end the
+hiding.
 
 Numerics
 --------

@@ -2,6 +2,7 @@
 import math
 import os
 import random
+import sys
 
 import rast_model
 from rast_model import BATCH_END, BODY, BODY_ENTRIES, HEADER, LIST_WORDS, RECORD, TILE
@@ -447,6 +448,179 @@ def case_parts():
     return stream.beats
 
 
+# a broad Gaussian whose alpha is nearly the same on every pixel of the tile;
+# at opacity 255 it takes the 0.99 clamp everywhere
+def covering_splat(rng, column, row, opacity):
+    x = column * TILE + 7.5 + rng.uniform(-0.5, 0.5)
+    y = row * TILE + 7.5 + rng.uniform(-0.5, 0.5)
+    color = tuple(rng.randrange(256) for _ in range(3))
+    return Splat(x, y, (1e-4, 0.0, 1e-4), 200, opacity, color)
+
+
+# The case opens with eight continued tiles of row 10 while every engine is
+# idle, so that tiles i and i + 4 share an engine. Their last parts come in
+# pairs in the next batch: tile i is done after two records and its other 40
+# entries are skipped, and tile i + 4 follows at once on the same engine. In
+# rows 6 to 8 every tile ends with two opaque covering Gaussians, so that all
+# its pixels reach the cutoff at its last record, and tile i + 4 again follows
+# tile i on its engine. In row 9 the first four tiles are done early.
+def case_last_done():
+    rng = random.Random(11)
+    stream = Stream()
+
+    batch = stream.batch()
+    for column in range(8):
+        entries = [batch.add(covering_splat(rng, column, 10, rng.randrange(20, 61))) for _ in range(3)]
+        batch.part(column, 10, entries, continued=True)
+    batch.close()
+    batch = stream.batch()
+    for column in range(4):
+        entries = [batch.add(covering_splat(rng, column, 10, 255)) for _ in range(2)]
+        entries += [batch.add(covering_splat(rng, column, 10, rng.randrange(20, 61))) for _ in range(40)]
+        batch.part(column, 10, entries)
+        entries = [batch.add(covering_splat(rng, column + 4, 10, rng.randrange(20, 61))) for _ in range(8)]
+        entries += [batch.add(covering_splat(rng, column + 4, 10, 255)) for _ in range(2)]
+        batch.part(column + 4, 10, entries)
+    batch.close()
+
+    plans = [
+        (6, [0, 1, 2, 3, 12, 9, 14, 8], 0),
+        (7, [3, 2, 1, 0, 10, 13, 7, 11], 0),
+        (8, [0, 1, 0, 2, 1, 0, 2, 0, 1, 2, 0, 0, 2, 1, 1, 0], 0),
+        (9, [0, 0, 0, 0, 6, 9, 4, 12], 40),
+    ]
+    for row, moderate_counts, skipped in plans:
+        batch = stream.batch()
+        for column, moderate in enumerate(moderate_counts):
+            entries = [batch.add(covering_splat(rng, column, row, rng.randrange(20, 61))) for _ in range(moderate)]
+            entries += [batch.add(covering_splat(rng, column, row, 255)) for _ in range(2)]
+            if column < 4:
+                entries += [batch.add(covering_splat(rng, column, row, rng.randrange(20, 61))) for _ in range(skipped)]
+            batch.part(column, row, entries)
+        batch.close()
+    return stream.beats
+
+
+# tiles that leave different pixels uncovered, and every third one ends with
+# a stack that takes a few pixels of subtile 5, which every tile shows, to the
+# cutoff as the tile ends
+def case_halves():
+    rng = random.Random(12)
+    stream = Stream()
+    for row in (15, 16):
+        batch = stream.batch()
+        for column in range(16):
+            entries = []
+            subtiles = [5] + rng.sample([number for number in range(16) if number != 5], rng.randrange(4, 11))
+            for subtile in subtiles:
+                for _ in range(rng.randrange(1, 3)):
+                    x = column * TILE + (subtile % 4) * 4 + 1.5 + rng.uniform(-1, 1)
+                    y = row * TILE + (subtile // 4) * 4 + 1.5 + rng.uniform(-1, 1)
+                    color = tuple(rng.randrange(64, 256) for _ in range(3))
+                    a = rng.uniform(2.5, 4.0)
+                    entries.append(batch.add(Splat(x, y, (a, 0.0, a), 3, rng.randrange(120, 256), color)))
+            if column % 3 == 0:
+                for _ in range(10):
+                    entries.append(batch.add(Splat(column * TILE + 5, row * TILE + 5, (0.6, 0.0, 0.6), 6, 255,
+                                                   (255, 255, 255))))
+            batch.part(column, row, entries)
+        batch.close()
+    return stream.beats
+
+
+def tile_entries(rng, batch, column, row, count, largest=6.0):
+    entries = []
+    for _ in range(count):
+        x = column * TILE + rng.uniform(0, 16)
+        y = row * TILE + rng.uniform(0, 16)
+        entries.append(batch.add(random_splat(rng, x, y, 0.5, largest, rng.randrange(30, 256))))
+    return entries
+
+
+# five tiles open at once, which the engines' two slots each hold with room
+# for new tiles beside them
+def case_five_open():
+    rng = random.Random(13)
+    stream = Stream()
+    row = 25
+    batch = stream.batch()
+    for column in range(5):
+        batch.part(column, row, tile_entries(rng, batch, column, row, 6), continued=True)
+    for column in (5, 6):
+        batch.part(column, row, tile_entries(rng, batch, column, row, 6))
+    batch.close()
+    batch = stream.batch()
+    for column in (7, 8):
+        batch.part(column, row, tile_entries(rng, batch, column, row, 6))
+    for column in range(5):
+        batch.part(column, row, tile_entries(rng, batch, column, row, 6))
+    batch.part(9, row, tile_entries(rng, batch, 9, row, 6))
+    batch.close()
+    batch = stream.batch()
+    for column in (10, 11):
+        batch.part(column, row, tile_entries(rng, batch, column, row, 6))
+    batch.close()
+    return stream.beats
+
+
+# eight tiles open fill every slot, so the ninth new tile is dropped
+def case_tile_limit():
+    rng = random.Random(14)
+    stream = Stream()
+    row = 24
+    batch = stream.batch()
+    for column in range(8):
+        batch.part(column, row, tile_entries(rng, batch, column, row, 6), continued=True)
+    batch.close()
+    batch = stream.batch()
+    batch.part(8, row, tile_entries(rng, batch, 8, row, 6))
+    for column in range(8):
+        batch.part(column, row, tile_entries(rng, batch, column, row, 6))
+    batch.close()
+    batch = stream.batch()
+    for column in range(9, 13):
+        batch.part(column, row, tile_entries(rng, batch, column, row, 6))
+    batch.close()
+    return stream.beats
+
+
+# Tiles A to D and F of row 26 are open when a batch fills its list memory with
+# the last parts of A, B and C and a new tile E, so that the headers of D's
+# last part and F's middle part are dropped. The close-out drains all five,
+# and F's last part and a new list for D render as new tiles.
+def case_close_out():
+    rng = random.Random(15)
+    stream = Stream()
+    row = 26
+    tile_a, tile_b, tile_c, tile_d, tile_e, tile_f = ((column, row) for column in range(6))
+    batch = stream.batch()
+    for tile in (tile_a, tile_b, tile_c, tile_d, tile_f):
+        batch.part(*tile, tile_entries(rng, batch, *tile, 8), continued=True)
+    batch.close()
+
+    batch = stream.batch()
+    for tile in (tile_a, tile_b, tile_c):
+        batch.part(*tile, tile_entries(rng, batch, *tile, 128, 2.0))
+    batch.part(*tile_e, tile_entries(rng, batch, *tile_e, 120, 2.0))
+    assert batch.words == LIST_WORDS
+    batch.part(*tile_d, tile_entries(rng, batch, *tile_d, 4))
+    batch.part(*tile_f, tile_entries(rng, batch, *tile_f, 4), continued=True)
+    batch.close(checked=False)
+
+    batch = stream.batch()
+    batch.part(*tile_f, tile_entries(rng, batch, *tile_f, 8))
+    batch.part(*tile_d, tile_entries(rng, batch, *tile_d, 8))
+    for column in (6, 7):
+        batch.part(column, row, tile_entries(rng, batch, column, row, 8))
+    batch.close()
+
+    batch = stream.batch()
+    for column in range(8, 12):
+        batch.part(column, row, tile_entries(rng, batch, column, row, 8))
+    batch.close()
+    return stream.beats
+
+
 def check_loop(result):
     for tile, job in zip(result.tiles, result.jobs):
         last = job.gaussians[-1]
@@ -481,6 +655,39 @@ def check_parts(result):
         assert tile.blends == TILE * TILE * 32 and tile.cutoffs == 0, "parts tile not fully covered"
 
 
+def check_last_done(result):
+    for tile, job in zip(result.tiles, result.jobs):
+        if tile.row in (9, 10) and tile.column < 4:
+            finishing = 5 if tile.row == 10 else 2
+        else:
+            finishing = len(job.gaussians)
+        before = rast_model.Tile(tile.column, tile.row)
+        for gaussian in job.gaussians[:finishing - 1]:
+            before.blend(gaussian)
+        assert not any(before.done), f"tile ({tile.column}, {tile.row}) is done before record {finishing}"
+        before.blend(job.gaussians[finishing - 1])
+        assert all(before.done), f"tile ({tile.column}, {tile.row}) is not done at record {finishing}"
+
+
+def visible(tile):
+    return {pixel for pixel, value in enumerate(tile.pixels()) if any(value)}
+
+
+def check_halves(result):
+    shown = [visible(tile) for tile in result.tiles]
+    for i, first in enumerate(shown):
+        assert 0 < len(first) < TILE * TILE, "a halves tile must leave some pixels uncovered"
+        for j, second in enumerate(shown):
+            assert i == j or first - second, f"halves tiles {i} and {j}: no pixel of {i} is uncovered in {j}"
+    finished = 0
+    for i, tile in enumerate(result.tiles):
+        done = {pixel for pixel in range(TILE * TILE) if tile.done[pixel]}
+        if done:
+            finished += 1
+            assert all(done & second for j, second in enumerate(shown) if j != i), "a done pixel that another tile leaves out"
+    assert finished >= 8, "too few halves tiles reach the cutoff"
+
+
 def check_workload(result):
     for tile in result.tiles:
         assert tile.blends == TILE * TILE * 8 and tile.cutoffs == 0, "workload tile not fully covered"
@@ -497,13 +704,23 @@ CASE_BUILDERS = [
     ("stacks", case_stacks, check_stacks, 0),
     ("edges", case_edges, check_edges, 0),
     ("parts", case_parts, check_parts, 0),
+    ("last_done", case_last_done, check_last_done, 0),
+    ("halves", case_halves, check_halves, 0),
+    ("five_open", case_five_open, None, 0),
+    ("tile_limit", case_tile_limit, None, rast_model.TILE_LIMIT),
+    ("close_out", case_close_out, None, rast_model.LIST_OVERFLOW),
 ]
 
 
 def main():
+    wanted = set(sys.argv[1:])
+    unknown = wanted - {name for name, _, _, _ in CASE_BUILDERS}
+    assert not unknown, f"unknown cases: {sorted(unknown)}"
     os.makedirs(CASES, exist_ok=True)
     print(f"{'case':<10} {'beats':>6} {'batches':>7} {'tiles':>5} {'pixel beats':>11} {'blends':>7} {'cutoffs':>7}  errors")
     for name, build, check, errors in CASE_BUILDERS:
+        if wanted and name not in wanted:
+            continue
         beats = build()
         result = rast_model.Result(beats)
         assert result.errors == errors, f"{name}: error bits {result.errors:#x}"

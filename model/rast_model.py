@@ -12,12 +12,15 @@ BATCH_END = 3
 RECORD_OVERFLOW = 1
 LIST_OVERFLOW = 2
 BAD_ENTRY = 4
-ERROR_NAMES = {RECORD_OVERFLOW: "RECORD_OVERFLOW", LIST_OVERFLOW: "LIST_OVERFLOW", BAD_ENTRY: "BAD_ENTRY"}
+TILE_LIMIT = 16
+ERROR_NAMES = {RECORD_OVERFLOW: "RECORD_OVERFLOW", LIST_OVERFLOW: "LIST_OVERFLOW", BAD_ENTRY: "BAD_ENTRY",
+               TILE_LIMIT: "TILE_LIMIT"}
 
 BATCH_RECORDS = 512
 LIST_WORDS = 256
 PART_ENTRIES = 510
 BODY_ENTRIES = 8
+OPEN_TILES = 8
 
 CONIC_MAX = (1 << 24) - 1
 K_MAX = (1 << 20) - 1
@@ -301,6 +304,7 @@ class Batch:
         self.gaussians = []
         self.parts = []
         self.words = 0
+        self.header_dropped = False
 
 
 class Job:
@@ -345,6 +349,7 @@ def decode(beats):
             assert 1 <= count <= PART_ENTRIES, f"list header with {count} entries"
             if batch.words == LIST_WORDS:
                 errors |= LIST_OVERFLOW
+                batch.header_dropped = True
                 continue
             part = Part(data & 127, (data >> 8) & 127, count, bool((data >> 28) & 1))
             batch.words += 1
@@ -358,6 +363,8 @@ def decode(beats):
     return batches, errors
 
 
+# A new tile's part is dropped while eight tiles are open, and every open tile
+# is drained after a batch that lost a list header.
 def schedule(batches):
     open_tiles = {}
     jobs = []
@@ -368,16 +375,24 @@ def schedule(batches):
             key = (part.column, part.row)
             assert key not in tiles_in_batch, f"two parts of tile {key} in one batch"
             tiles_in_batch.add(key)
-            job = open_tiles.pop(key, None) or Job(*key)
+            gaussians = []
             for entry in part.entries:
                 if entry >> 9 or entry >= len(batch.gaussians):
                     errors |= BAD_ENTRY
                     continue
-                job.gaussians.append(batch.gaussians[entry])
+                gaussians.append(batch.gaussians[entry])
+            if key not in open_tiles and len(open_tiles) == OPEN_TILES:
+                errors |= TILE_LIMIT
+                continue
+            job = open_tiles.pop(key, None) or Job(*key)
+            job.gaussians += gaussians
             if part.continued:
                 open_tiles[key] = job
             else:
                 jobs.append(job)
+        if batch.header_dropped:
+            jobs += open_tiles.values()
+            open_tiles = {}
     assert not open_tiles, f"tiles without a last part: {sorted(open_tiles)}"
     return jobs, errors
 
@@ -409,8 +424,6 @@ class Result:
                 tile.blend(gaussian)
             self.tiles.append(tile)
         self.pixel_beats = [beat for tile in self.tiles for beat in pixel_beats(tile)]
-        addresses = [address for address, _ in self.pixel_beats]
-        assert len(set(addresses)) == len(addresses), "a tile is drained twice, so the bench cannot match by address"
 
     def float_tiles(self):
         for job in self.jobs:
@@ -469,19 +482,29 @@ def describe_address(address):
     return f"tile ({address >> 5 & 127}, {address >> 12}) row {address >> 1 & 15} half {address & 1}"
 
 
+def beats_by_address(beats):
+    found = {}
+    for address, data in beats:
+        found.setdefault(address, []).append(data)
+    return found
+
+
+# a tile drained twice is compared copy by copy, in the order of the files
 def compare(expected, actual):
     mismatches = []
-    expected_map = dict(expected)
-    actual_map = dict(actual)
+    expected_map = beats_by_address(expected)
+    actual_map = beats_by_address(actual)
     for address in sorted(expected_map.keys() | actual_map.keys()):
-        if address not in actual_map:
-            mismatches.append(f"{describe_address(address)}: missing")
-        elif address not in expected_map:
-            mismatches.append(f"{describe_address(address)}: not expected")
-        elif expected_map[address] != actual_map[address]:
+        wanted = expected_map.get(address, [])
+        found = actual_map.get(address, [])
+        if len(found) < len(wanted):
+            mismatches.append(f"{describe_address(address)}: {len(wanted) - len(found)} copies missing")
+        elif len(found) > len(wanted):
+            mismatches.append(f"{describe_address(address)}: {len(found) - len(wanted)} copies not expected")
+        for want_data, got_data in zip(wanted, found):
             for i in range(8):
-                want = expected_map[address] >> (32 * i) & 0xFFFFFFFF
-                got = actual_map[address] >> (32 * i) & 0xFFFFFFFF
+                want = want_data >> (32 * i) & 0xFFFFFFFF
+                got = got_data >> (32 * i) & 0xFFFFFFFF
                 if want != got:
                     mismatches.append(f"{describe_address(address)} pixel {i}: expected {want:08x}, got {got:08x}")
     return mismatches

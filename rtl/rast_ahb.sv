@@ -14,7 +14,7 @@ module rast_ahb (
   output logic        irq,
   input  logic        clk,
   input  logic        core_rst,
-  input  logic [3:0]  error_set,
+  input  logic [4:0]  error_set,
   input  logic        batch_done,
   input  logic [31:0] batches,
   input  logic [31:0] tiles,
@@ -112,17 +112,17 @@ module rast_ahb (
   );
 
   // core side: error register, events and the mirror source
-  logic [3:0]  error_reg;
+  logic [4:0]  error_reg;
   logic        clear_req_core;
   logic        clear_ack;
   logic        clear_take;
-  logic [3:0]  clear_hold;
+  logic [4:0]  clear_hold;
   logic        clear_req;
   logic        mirror_req;
   logic        mirror_ack_core;
   logic        mirror_start;
   logic        mirror_abort;
-  logic [71:0] mirror_hold;
+  logic [72:0] mirror_hold;
   logic [1:0]  events_new;
   logic [1:0]  events_pending;
 
@@ -131,19 +131,19 @@ module rast_ahb (
   always_ff @(posedge clk) begin
     if (core_rst) begin
       clear_ack <= 1'b0;
-      error_reg <= 4'd0;
+      error_reg <= 5'd0;
     end else begin
       if (clear_ack && !clear_req_core)
         clear_ack <= 1'b0;
       else if (clear_take)
         clear_ack <= 1'b1;
-      error_reg <= (error_reg & ~(clear_take ? clear_hold : 4'd0)) | error_set;
+      error_reg <= (error_reg & ~(clear_take ? clear_hold : 5'd0)) | error_set;
     end
   end
 
   // events are taken into the mirror one cycle after they happen, when the
   // counts and error bits already show them
-  assign events_new = {error_set != 4'd0, batch_done};
+  assign events_new = {error_set != 5'd0, batch_done};
   assign mirror_start = !mirror_req && !mirror_ack_core && !fabric_block && !core_notice;
   assign mirror_abort = mirror_req && !mirror_ack_core && fabric_block;
 
@@ -159,7 +159,7 @@ module rast_ahb (
       if (mirror_start)
         events_pending <= events_new;
       else if (mirror_abort)
-        events_pending <= events_pending | mirror_hold[71:70] | events_new;
+        events_pending <= events_pending | mirror_hold[72:71] | events_new;
       else
         events_pending <= events_pending | events_new;
     end
@@ -176,7 +176,7 @@ module rast_ahb (
   logic        capture;
   logic        mirror_enabled;
   logic        mirror_busy;
-  logic [3:0]  mirror_error;
+  logic [4:0]  mirror_error;
   logic [31:0] mirror_batches;
   logic [31:0] mirror_tiles;
 
@@ -206,9 +206,9 @@ module rast_ahb (
   // the copy outlives a fabric reset and is cleared while the core is in reset
   always_ff @(posedge hclk) begin
     if (core_block)
-      {mirror_enabled, mirror_busy, mirror_error, mirror_batches, mirror_tiles} <= 70'd0;
+      {mirror_enabled, mirror_busy, mirror_error, mirror_batches, mirror_tiles} <= 71'd0;
     else if (capture)
-      {mirror_enabled, mirror_busy, mirror_error, mirror_batches, mirror_tiles} <= mirror_hold[69:0];
+      {mirror_enabled, mirror_busy, mirror_error, mirror_batches, mirror_tiles} <= mirror_hold[70:0];
   end
 
   // address phase, decoded before the edge that ends it
@@ -238,13 +238,13 @@ module rast_ahb (
   logic [1:0] irq_clear;
   logic [1:0] irq_enable_next;
   logic       ctrl_next;
-  logic [3:0] clear_write;
+  logic [4:0] clear_write;
 
   assign ctrl_next = write_phase && write_index == REG_CTRL ? hwdata[0] : ctrl_enable;
   assign irq_enable_write = write_phase && write_index == REG_IRQ_ENABLE;
   assign irq_enable_next = irq_enable_write ? hwdata[1:0] : irq_enable;
   assign irq_clear = write_phase && write_index == REG_IRQ_STATUS ? hwdata[1:0] : 2'd0;
-  assign clear_write = write_phase && write_index == REG_ERROR ? hwdata[3:0] : 4'd0;
+  assign clear_write = write_phase && write_index == REG_ERROR ? hwdata[4:0] : 5'd0;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -265,7 +265,7 @@ module rast_ahb (
       hresp <= error_first || error_start;
       ctrl_enable <= ctrl_next;
       irq_enable <= irq_enable_next;
-      irq_status <= (irq_status & ~irq_clear) | (capture ? mirror_hold[71:70] : 2'd0);
+      irq_status <= (irq_status & ~irq_clear) | (capture ? mirror_hold[72:71] : 2'd0);
       irq <= (irq_status & irq_enable) != 2'd0;
     end
   end
@@ -273,6 +273,7 @@ module rast_ahb (
   // read data, loaded at the end of the address phase with the values that
   // the write in the data phase leaves
   logic [31:0] read_value;
+  logic [4:0]  error_hidden;
 
   always_comb begin
     case (index)
@@ -280,7 +281,7 @@ module rast_ahb (
       REG_STATUS: read_value = {29'd0, mirror_enabled, mirror_busy, core_block};
       REG_IRQ_STATUS: read_value = {30'd0, irq_status & ~irq_clear};
       REG_IRQ_ENABLE: read_value = {30'd0, irq_enable_next};
-      REG_ERROR: read_value = {28'd0, mirror_error};
+      REG_ERROR: read_value = {27'd0, mirror_error & ~(error_hidden | clear_write)};
       REG_BATCHES: read_value = mirror_batches;
       REG_TILES: read_value = mirror_tiles;
       default: read_value = ID_VALUE;
@@ -297,23 +298,23 @@ module rast_ahb (
   // error clears into the core
   logic       clear_ack_fabric;
   logic       clear_start;
-  logic [3:0] clear_pending;
-  logic [3:0] clear_bits;
+  logic [4:0] clear_pending;
+  logic [4:0] clear_bits;
 
   assign clear_bits = clear_pending | clear_write;
-  assign clear_start = !clear_req && !clear_ack_fabric && !core_block && !fabric_notice && clear_bits != 4'd0;
+  assign clear_start = !clear_req && !clear_ack_fabric && !core_block && !fabric_notice && clear_bits != 5'd0;
 
   always_ff @(posedge hclk) begin
     if (!hresetn || core_block) begin
       clear_req <= 1'b0;
-      clear_pending <= 4'd0;
+      clear_pending <= 5'd0;
     end else if (clear_req) begin
       if (clear_ack_fabric)
         clear_req <= 1'b0;
       clear_pending <= clear_bits;
     end else if (clear_start) begin
       clear_req <= 1'b1;
-      clear_pending <= 4'd0;
+      clear_pending <= 5'd0;
     end else begin
       clear_pending <= clear_bits;
     end
@@ -335,5 +336,29 @@ module rast_ahb (
     .d   (clear_ack),
     .q   (clear_ack_fabric)
   );
+
+  // ERROR reads hide the bits that a write cleared until the second capture
+  // after the clear's acknowledge is seen. The first may carry a snapshot that
+  // the core took before the clear, and the core starts the next only after it.
+  logic       clears_acknowledged;
+  logic [1:0] captures_since;
+
+  assign clears_acknowledged = clear_write == 5'd0 && clear_pending == 5'd0 && (!clear_req || clear_ack_fabric);
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn || core_block) begin
+      error_hidden <= 5'd0;
+      captures_since <= 2'd0;
+    end else begin
+      if (!clears_acknowledged)
+        captures_since <= 2'd0;
+      else if (capture && captures_since != 2'd2)
+        captures_since <= captures_since + 2'd1;
+      if (clears_acknowledged && captures_since == 2'd2)
+        error_hidden <= 5'd0;
+      else
+        error_hidden <= error_hidden | clear_write;
+    end
+  end
 
 endmodule

@@ -5,6 +5,7 @@ module rast_dispatch (
   input  logic [1:0]      batch_closed,
   input  logic [1:0][9:0] batch_records,
   input  logic [1:0][8:0] batch_words,
+  input  logic [1:0]      batch_dropped,
   output logic [1:0]      batch_release,
   output logic            list_read,
   output logic            list_parity,
@@ -22,6 +23,7 @@ module rast_dispatch (
   input  logic [3:0]      tile_done,
   input  logic [3:0]      tile_full,
   output logic            bad_entry,
+  output logic            tile_limit,
   output logic            batch_done,
   output logic [31:0]     batches,
   output logic            busy
@@ -31,7 +33,7 @@ module rast_dispatch (
   localparam logic [1:0] KIND_START = 2'd1;
   localparam logic [1:0] KIND_END = 2'd2;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     HEADER,
     LOOKUP,
@@ -39,6 +41,9 @@ module rast_dispatch (
     START,
     ENTRY,
     FINISH,
+    DROP,
+    DROP_END,
+    CLOSE,
     DONE
   } state_t;
 
@@ -48,6 +53,7 @@ module rast_dispatch (
   logic       batch_parity;
   logic [9:0] record_total;
   logic [8:0] word_total;
+  logic       close_pending;
 
   // list word fetch, at most four words fetched and not yet walked
   logic [8:0] fetch_addr;
@@ -170,15 +176,30 @@ module rast_dispatch (
 
   logic       hit;
   logic [2:0] hit_slot;
+  logic       drop;
+  logic [2:0] close_slot;
 
   always_comb begin
     hit = slot_match != 8'd0;
     hit_slot = 3'd0;
+    close_slot = 3'd0;
     for (int slot = 7; slot >= 0; slot--) begin
       if (slot_match[slot])
         hit_slot = 3'(slot);
+      if (slot_valid[slot])
+        close_slot = 3'(slot);
     end
   end
+
+  // with every slot holding an open tile, no engine can take a new tile
+  // before a later part arrives, so a new tile's part is dropped
+  assign drop = !hit && slot_valid == 8'hff;
+  assign tile_limit = state == PICK && drop;
+
+  // after a batch that lost a list header, every open tile is closed
+  state_t part_next;
+
+  assign part_next = !fetch_done ? HEADER : close_pending ? CLOSE : DONE;
 
   // entry walk
   logic [15:0] entry;
@@ -191,7 +212,7 @@ module rast_dispatch (
   assign entry_bad = entry_high ? word_high_bad : word_low_bad;
   assign credit_ok = credits[part_engine] != 4'd0;
   assign skip = part_full || (armed && tile_full[part_engine]);
-  assign entry_take = state == ENTRY && queue_fill != 3'd0 && (entry_bad || skip || credit_ok);
+  assign entry_take = queue_fill != 3'd0 && (state == DROP || (state == ENTRY && (entry_bad || skip || credit_ok)));
 
   // beat issue
   logic        issue;
@@ -214,6 +235,9 @@ module rast_dispatch (
       end
       ENTRY: begin
         issue = entry_take && !entry_bad && !skip;
+        word_pop = entry_take && (entry_high || entries_left == 9'd1);
+      end
+      DROP: begin
         word_pop = entry_take && (entry_high || entries_left == 9'd1);
       end
       FINISH: begin
@@ -253,6 +277,8 @@ module rast_dispatch (
         PICK: begin
           if (hit) begin
             state <= START;
+          end else if (drop) begin
+            state <= part_count == 9'd0 ? part_next : DROP;
           end else if (free_found) begin
             state <= START;
             next_engine <= free_engine + 2'd1;
@@ -268,7 +294,17 @@ module rast_dispatch (
         end
         FINISH: begin
           if (credit_ok)
-            state <= fetch_done ? DONE : HEADER;
+            state <= part_next;
+        end
+        DROP: begin
+          if (entry_take && entries_left == 9'd1)
+            state <= DROP_END;
+        end
+        DROP_END: begin
+          state <= part_next;
+        end
+        CLOSE: begin
+          state <= slot_valid == 8'd0 ? DONE : START;
         end
         default: begin
           state <= IDLE;
@@ -279,27 +315,36 @@ module rast_dispatch (
   end
 
   // the header fields load through a clock gate, which keeps their
-  // multiplexers off the header decode that also times the word pop
+  // multiplexers off the header decode that also times the word pop; a
+  // close-out loads them from the open tile as a later part without entries
   logic header_clk;
 
   clock_gate u_header_gate (
     .clk         (clk),
-    .enable      (state == HEADER),
+    .enable      (state == HEADER || state == CLOSE),
     .test_enable (scan_en),
     .gated_clk   (header_clk)
   );
 
   always_ff @(posedge header_clk) begin
-    part_column <= word[6:0];
-    part_row <= word[14:8];
-    part_count <= word[24:16];
-    part_continued <= word[28];
+    if (state == CLOSE) begin
+      part_column <= slot_column[close_slot];
+      part_row <= slot_row[close_slot];
+      part_count <= 9'd0;
+      part_continued <= 1'b0;
+    end else begin
+      part_column <= word[6:0];
+      part_row <= word[14:8];
+      part_count <= word[24:16];
+      part_continued <= word[28];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
       record_total <= batch_records[batch_parity];
       word_total <= batch_words[batch_parity];
+      close_pending <= batch_dropped[batch_parity];
     end
     if (state == LOOKUP) begin
       for (int slot = 0; slot < 8; slot++) begin
@@ -310,15 +355,19 @@ module rast_dispatch (
       part_later <= hit;
       part_slot <= hit_slot;
       part_engine <= hit ? hit_slot[2:1] : free_engine;
+    end else if (state == CLOSE) begin
+      part_later <= 1'b1;
+      part_slot <= close_slot;
+      part_engine <= close_slot[2:1];
     end
-    if (state == START)
+    if (state == PICK || state == START)
       entries_left <= part_count;
     else if (entry_take)
       entries_left <= entries_left - 9'd1;
   end
 
   always_ff @(posedge clk) begin
-    if (rst || state == START)
+    if (rst || state == PICK || state == START)
       entry_high <= 1'b0;
     else if (entry_take)
       entry_high <= !entry_high;

@@ -19,6 +19,7 @@ module rast_intake (
   output logic [1:0]      batch_closed,
   output logic [1:0][9:0] batch_records,
   output logic [1:0][8:0] batch_words,
+  output logic [1:0]      batch_dropped,
   input  logic [1:0]      batch_release,
   output logic            record_overflow,
   output logic            list_overflow,
@@ -169,6 +170,7 @@ module rast_intake (
   logic [6:0] header_row;
   logic [8:0] header_count;
   logic       header_continued;
+  logic       header_dropped;
 
   logic        premature;
   logic [3:0]  beat_entries;
@@ -266,6 +268,7 @@ module rast_intake (
       in_part <= 1'b0;
       part_words <= 3'd0;
       word_index <= 2'd0;
+      header_dropped <= 1'b0;
       batch_closed <= 2'b00;
     end else begin
       if (stage_ready)
@@ -284,6 +287,10 @@ module rast_intake (
             if (!record_count[9])
               record_count <= record_count + 10'd1;
           end
+          KIND_HEADER: begin
+            if (words_free == 9'd0)
+              header_dropped <= 1'b1;
+          end
           KIND_BODY: begin
             if (in_part && (word_index != 2'd0 || body_fits))
               word_index <= last_word ? 2'd0 : word_index + 2'd1;
@@ -294,6 +301,7 @@ module rast_intake (
             record_count <= 10'd0;
             word_count <= 9'd0;
             words_free <= 9'd256;
+            header_dropped <= 1'b0;
           end
           default: begin
           end
@@ -313,6 +321,7 @@ module rast_intake (
     if (stage_valid && stage_kind == KIND_END && !premature) begin
       batch_records[write_parity] <= record_count;
       batch_words[write_parity] <= word_count;
+      batch_dropped[write_parity] <= header_dropped;
     end
   end
 

@@ -93,6 +93,7 @@ module scrubbird_rast (
   logic [1:0]      batch_closed;
   logic [1:0][9:0] batch_records;
   logic [1:0][8:0] batch_words;
+  logic [1:0]      batch_dropped;
   logic [1:0]      batch_release;
   logic            record_overflow;
   logic            list_overflow;
@@ -120,6 +121,7 @@ module scrubbird_rast (
     .batch_closed    (batch_closed),
     .batch_records   (batch_records),
     .batch_words     (batch_words),
+    .batch_dropped   (batch_dropped),
     .batch_release   (batch_release),
     .record_overflow (record_overflow),
     .list_overflow   (list_overflow),
@@ -175,6 +177,7 @@ module scrubbird_rast (
   logic [3:0]   tile_full;
   logic [3:0]   engines_busy;
   logic         bad_entry;
+  logic         tile_limit;
   logic         batch_done;
   logic [31:0]  batches;
   logic         dispatch_busy;
@@ -186,6 +189,7 @@ module scrubbird_rast (
     .batch_closed  (batch_closed),
     .batch_records (batch_records),
     .batch_words   (batch_words),
+    .batch_dropped (batch_dropped),
     .batch_release (batch_release),
     .list_read     (list_read),
     .list_parity   (list_read_parity),
@@ -203,6 +207,7 @@ module scrubbird_rast (
     .tile_done     (tile_done),
     .tile_full     (tile_full),
     .bad_entry     (bad_entry),
+    .tile_limit    (tile_limit),
     .batch_done    (batch_done),
     .batches       (batches),
     .busy          (dispatch_busy)
@@ -392,7 +397,7 @@ module scrubbird_rast (
     .irq        (irq),
     .clk        (clk),
     .core_rst   (ahb_rst),
-    .error_set  ({no_credit, bad_entry, list_overflow, record_overflow}),
+    .error_set  ({tile_limit, no_credit, bad_entry, list_overflow, record_overflow}),
     .batch_done (batch_done),
     .batches    (batches),
     .tiles      (tiles),

@@ -53,7 +53,7 @@ module scrubbird_rast_tb;
   // totals of the cases that a run rendered before its current one
   int batches_before = 0;
   int tiles_before = 0;
-  logic [3:0] errors_before = 0;
+  logic [4:0] errors_before = 0;
 
   scrubbird_rast dut (
     .clk       (clk),
@@ -218,9 +218,9 @@ module scrubbird_rast_tb;
     end
   endtask
 
-  task automatic final_checks(bit check_irq_status, logic [1:0] irq_enable, logic [3:0] case_errors);
+  task automatic final_checks(bit check_irq_status, logic [1:0] irq_enable, logic [4:0] case_errors);
     logic [1:0] status;
-    logic [3:0] error_bits;
+    logic [4:0] error_bits;
     int batches;
     error_bits = case_errors | errors_before;
     batches = batches_before + u_sender.batch_count;
@@ -234,7 +234,7 @@ module scrubbird_rast_tb;
     u_sender.check_settled();
     u_ahb.check(REG_BATCHES, batches);
     u_ahb.check(REG_TILES, tiles_before + u_receiver.instance_count);
-    u_ahb.check(REG_ERROR, {28'b0, error_bits});
+    u_ahb.check(REG_ERROR, {27'b0, error_bits});
     u_ahb.check(REG_STATUS, 32'h4, 32'h7);
     if (check_irq_status) begin
       status = {error_bits != 0, batches > 0};
@@ -355,7 +355,7 @@ module scrubbird_rast_tb;
     u_ahb.write(REG_ERROR, 32'h7);
     u_ahb.check(REG_ERROR, 32'h8);
     u_ahb.write(REG_ERROR, 32'h8);
-    u_ahb.poll(REG_ERROR, 32'h0, 32'hf, 40, "ERROR after writing 1 to NO_CREDIT");
+    u_ahb.poll(REG_ERROR, 32'h0, 32'h1f, 40, "ERROR after writing 1 to NO_CREDIT");
     u_ahb.write(REG_IRQ_STATUS, 32'h1);
     u_ahb.check(REG_IRQ_STATUS, 32'h2, 32'h3);
     u_ahb.write(REG_IRQ_STATUS, 32'h2);
@@ -370,8 +370,8 @@ module scrubbird_rast_tb;
     end
     final_checks(1, 2'b10, u_sender.expected_errors);
 
-    u_ahb.write(REG_ERROR, 32'hf);
-    u_ahb.poll(REG_ERROR, 32'h0, 32'hf, 40, "ERROR after writing ones");
+    u_ahb.write(REG_ERROR, 32'h1f);
+    u_ahb.poll(REG_ERROR, 32'h0, 32'h1f, 40, "ERROR after writing ones");
     u_ahb.write(REG_IRQ_STATUS, 32'h3);
     u_ahb.check(REG_IRQ_STATUS, 32'h0, 32'h3);
     u_ahb.expect_irq(0, "after IRQ_STATUS is cleared");
@@ -606,6 +606,40 @@ module scrubbird_rast_tb;
     u_ahb.wait_all();
   endtask
 
+  // A read in the cycle after a write shows what the write did. ERROR.NO_CREDIT
+  // is set first by a beat sent without credit while the held batch fills the
+  // intake, and once cleared it must not read as set in any later cycle.
+  task automatic ahb_write_then_read();
+    int waited;
+    u_sender.running = 1;
+    waited = 0;
+    while (u_sender.beats_sent < 16) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fatal($sformatf("only %0d beats sent after the credit grant", u_sender.beats_sent));
+      end
+    end
+    repeat (60) @(posedge clk);
+    u_sender.inject(16);
+    u_ahb.poll(REG_ERROR, 32'h8, 32'h1f, 40, "ERROR.NO_CREDIT after a beat without credit");
+    u_ahb.poll(REG_IRQ_STATUS, 32'h2, 32'h3, 20, "IRQ_STATUS.ERROR after a beat without credit");
+
+    void'(u_ahb.push_write(REG_IRQ_ENABLE, 32'h2));
+    void'(u_ahb.push_read(REG_IRQ_ENABLE, 32'h2));
+    void'(u_ahb.push_write(REG_IRQ_ENABLE, 32'h0));
+    void'(u_ahb.push_read(REG_IRQ_ENABLE, 32'h0));
+    void'(u_ahb.push_write(REG_IRQ_STATUS, 32'h2));
+    void'(u_ahb.push_read(REG_IRQ_STATUS, 32'h0, 32'h3));
+    void'(u_ahb.push_write(REG_ERROR, 32'h8));
+    for (int i = 0; i < 40; i++) begin
+      void'(u_ahb.push_read(REG_ERROR, 32'h0, 32'h1f));
+    end
+    void'(u_ahb.push_write(REG_CTRL, 32'h1));
+    void'(u_ahb.push_read(REG_CTRL, 32'h1));
+    u_ahb.wait_all();
+  endtask
+
   // register access over AHB-Lite
   task automatic test_ahb(string name);
     load_case(name);
@@ -633,6 +667,7 @@ module scrubbird_rast_tb;
     u_ahb.cancel_on_error = 0;
 
     ahb_sequence();
+    ahb_write_then_read();
 
     enable(2'b00);
     u_sender.running = 1;
@@ -694,6 +729,9 @@ module scrubbird_rast_tb;
       "split": begin
         run_plain("split", 90, 10);
         run_next("parts");
+        run_next("five_open");
+        run_next("tile_limit");
+        run_next("close_out");
       end
       "offscreen": begin
         run_plain("offscreen", 90, 10);
@@ -703,7 +741,11 @@ module scrubbird_rast_tb;
         run_plain("loop", 100, 0);
         run_next("stacks");
       end
-      "cutoff": run_plain("cutoff", 100, 0);
+      "cutoff": begin
+        run_plain("cutoff", 100, 0);
+        run_next("last_done");
+        run_next("halves");
+      end
       "errors": test_errors();
       "core_reset": test_core_reset("random");
       "fabric_reset": test_fabric_reset("random");

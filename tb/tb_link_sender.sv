@@ -17,6 +17,7 @@ module tb_link_sender #(
   localparam int CREDITS = 16;
   localparam int RECORDS_PER_HALF = 512;
   localparam int LIST_WORDS = 256;
+  localparam int OPEN_TILES = 8;
 
   logic [131:0] beats [0:BEATS_MAX];
   int beat_count = 0;
@@ -26,7 +27,7 @@ module tb_link_sender #(
   int tile_count;
   int entry_count;
   int record_count;
-  logic [3:0] expected_errors;
+  logic [4:0] expected_errors;
   int tiles_through_batch [$];
   int batch_end_index [$];
 
@@ -106,8 +107,10 @@ module tb_link_sender #(
                    expected_errors));
   endtask
 
-  // a part ends at a body beat that overflows the list memory or at a beat
-  // of another kind, and its later body beats are dropped as stray
+  // A part ends at a body beat that overflows the list memory or at a beat
+  // of another kind, and its later body beats are dropped as stray. A new
+  // tile's part is dropped while eight tiles are open, and a batch that lost a
+  // header drains every open tile once it has been walked.
   function automatic void analyze();
     int records;
     int words;
@@ -116,6 +119,10 @@ module tb_link_sender #(
     bit part_kept;
     bit part_cut;
     int entries [$];
+    int open_tiles [$];
+    int open_index [$];
+    bit header_dropped;
+    int tile;
     logic [3:0] kind;
     logic [127:0] data;
     int count;
@@ -137,6 +144,7 @@ module tb_link_sender #(
     entries_left = 0;
     part_kept = 0;
     part_cut = 0;
+    header_dropped = 0;
 
     for (int i = 1; i <= beat_count; i++) begin
       kind = beats[i][131:128];
@@ -155,15 +163,27 @@ module tb_link_sender #(
         end
         4'd1: begin
           count = int'(data[24:16]);
+          tile = int'(data[14:8]) * 128 + int'(data[6:0]);
           if (words + 1 > LIST_WORDS) begin
             expected_errors[1] = 1;
             part_kept = 0;
+            header_dropped = 1;
           end else begin
             words++;
             part_kept = 1;
             header_count++;
-            if (!data[28]) begin
-              tile_count++;
+            open_index = open_tiles.find_first_index(open_tile) with (open_tile == tile);
+            if (open_index.size() == 0 && open_tiles.size() == OPEN_TILES) begin
+              expected_errors[4] = 1;
+            end else begin
+              if (open_index.size() != 0) begin
+                open_tiles.delete(open_index[0]);
+              end
+              if (data[28]) begin
+                open_tiles.push_back(tile);
+              end else begin
+                tile_count++;
+              end
             end
           end
           part_cut = 0;
@@ -200,6 +220,11 @@ module tb_link_sender #(
             end
           end
           entries.delete();
+          if (header_dropped) begin
+            tile_count += open_tiles.size();
+            open_tiles.delete();
+            header_dropped = 0;
+          end
           batch_count++;
           tiles_through_batch.push_back(tile_count);
           batch_end_index.push_back(i - 1);

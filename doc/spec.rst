@@ -130,7 +130,8 @@ unit                    instances                   job
 ``rast_pixwr``          ``u_pixwr``                 skids, merges, output stage, TILES
 ``rast_drain_skid``     ``u_pixwr.g_skid[0..3]``    four 276-bit slots per engine, written from the
                                                     engine pins, and ``drn_ready``
-``rast_drain_merge``    ``u_pixwr.g_merge[0..1]``   tile grant between two inputs, two-slot buffer
+``rast_drain_merge``    ``u_pixwr.g_merge[0..1]``   tile grant between two inputs, head and tail
+                                                    registers
 ``rast_event_count``    BATCHES, TILES              32-bit event count whose upper half steps on a
                                                     registered carry
 ``rast_ahb``            ``u_ahb``                   AHB-Lite slave, registers, interrupt, crossings
@@ -410,7 +411,9 @@ arrive fit its four slots. The first merge level pairs the engines of a
 column, 0 with 2 in the west and 1 with 3 in the east, and the final level
 pairs the two columns. At each level an input is granted for a whole tile and
 keeps the grant until its last beat has moved, and the grant alternates when
-both inputs wait. A tile therefore leaves as 32 consecutive beats.
+both inputs wait. A tile therefore leaves as 32 consecutive beats. Each first
+merge holds two beats in a head and a tail register, and its head register
+drives the final level directly, so that each bit leaves a merge on one wire.
 
 An engine without the grant fills its skid, loses ``drn_ready`` and stops both
 its beats and its read-port takes. Engines started together settle about 32
@@ -419,8 +422,10 @@ them, no longer overlap.
 
 The output stage loads ``px_valid``, ``px_addr`` and ``px_data`` when
 ``px_ready`` is 1 or ``px_valid`` is 0, which makes ``px_ready`` drive this
-load enable within the cycle. TILES counts the tiles whose last beat has been
-taken.
+load enable within the cycle. The 276 data registers load through a clock
+gate with that enable, so ``px_ready`` reaches one gate, ``px_valid`` and
+the merges' pop logic rather than 276 load multiplexers. TILES counts the
+tiles whose last beat has been taken.
 
 Crossings of the AHB slave
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -724,7 +729,7 @@ top-level ports                                                 external  inside
 ==============================================================  ========  ========
 ``gl_valid``, ``gl_kind``, ``gl_data`` in, ``gl_credit`` out    380 ps    533 ps
 ``px_valid``, ``px_addr``, ``px_data`` out                      470 ps    443 ps
-``px_ready`` in, load enable of about 280 registers             420 ps    493 ps
+``px_ready`` in, output stage's clock gate and the merges' pops  420 ps    493 ps
 AHB-Lite in and out, ``irq``                                    1,100 ps  1,370 ps
 every port in ``shift``                                         4,000 ps  5,970 ps
 ==============================================================  ========  ========

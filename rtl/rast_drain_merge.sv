@@ -23,38 +23,29 @@ module rast_drain_merge (
 
   assign source = in_head[pick];
 
-  // two-entry buffer; whether the slot at the write pointer is free is kept
-  // in a register, so a move never waits on the pop of the same cycle
-  logic         write_ptr;
-  logic         read_ptr;
-  logic [1:0]   slot_full;
-  logic [1:0]   slot_full_next;
-  logic         write_ptr_next;
-  logic [1:0]   slot_open;
-  logic [275:0] slot_data [2];
+  // Two-entry queue of a head and a tail register. The head drives out_head
+  // directly, so that each of the 276 bits leaves the merge on one wire to
+  // the final stage. Whether the queue has room is kept in a register, so a
+  // move never waits on the pop of the same cycle.
+  logic [1:0] count;
+  logic [1:0] count_next;
+  logic       room;
+  logic       head_enable;
+  logic       tail_enable;
 
-  assign move = in_valid[pick] && slot_open != 2'b00;
+  assign move = in_valid[pick] && room;
   assign in_pop = move ? 2'b01 << pick : 2'b00;
-  assign write_ptr_next = write_ptr ^ move;
   assign locked_next = move ? !source[275] : locked;
   assign last_served_next = move && source[275] ? pick : last_served;
-
-  always_comb begin
-    for (int slot = 0; slot < 2; slot++) begin
-      slot_full_next[slot] = (slot_full[slot] && !(out_pop && read_ptr == 1'(slot)))
-                             || (move && write_ptr == 1'(slot));
-    end
-  end
+  assign count_next = count + 2'(move) - 2'(out_pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       locked <= 1'b0;
       last_served <= 1'b1;
       pick <= 1'b0;
-      write_ptr <= 1'b0;
-      read_ptr <= 1'b0;
-      slot_full <= 2'b00;
-      slot_open <= 2'b01;
+      count <= 2'd0;
+      room <= 1'b1;
     end else begin
       locked <= locked_next;
       last_served <= last_served_next;
@@ -64,35 +55,44 @@ module rast_drain_merge (
         else if (in_valid != 2'b00)
           pick <= in_valid[1];
       end
-      write_ptr <= write_ptr_next;
-      if (out_pop)
-        read_ptr <= !read_ptr;
-      slot_full <= slot_full_next;
-      for (int slot = 0; slot < 2; slot++) begin
-        slot_open[slot] <= write_ptr_next == 1'(slot) && !slot_full_next[slot];
-      end
+      count <= count_next;
+      room <= count_next != 2'd2;
     end
   end
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-    logic         slot_clk;
-    logic [275:0] stored;
+  // An empty head and a tail behind a single entry load the source in every
+  // cycle; what they take without a move is never read.
+  assign head_enable = count == 2'd0 || out_pop;
+  assign tail_enable = count == 2'd1;
 
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (slot_open[slot]),
-      .test_enable (scan_en),
-      .gated_clk   (slot_clk)
-    );
+  logic         head_clk;
+  logic         tail_clk;
+  logic [275:0] head;
+  logic [275:0] tail;
 
-    always_ff @(posedge slot_clk) begin
-      stored <= source;
-    end
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_enable),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
 
-    assign slot_data[slot] = stored;
+  clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (tail_enable),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= count == 2'd2 ? tail : source;
   end
 
-  assign out_valid = slot_full != 2'b00;
-  assign out_head = slot_data[read_ptr];
+  always_ff @(posedge tail_clk) begin
+    tail <= source;
+  end
+
+  assign out_valid = count != 2'd0;
+  assign out_head = head;
 
 endmodule

@@ -138,12 +138,23 @@ module rast_pixwr (
       px_valid <= merge_valid[pick];
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      px_last <= source[275];
-      px_addr <= source[274:256];
-      px_data <= source[255:0];
-    end
+  // The output registers load through a clock gate, so that px_ready ends at
+  // its enable rather than at the load multiplexers of 276 flip-flops, which
+  // synthesis otherwise folds into the merges' read multiplexers along the
+  // strip.
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    px_last <= source[275];
+    px_addr <= source[274:256];
+    px_data <= source[255:0];
   end
 
   // drained tiles

@@ -722,7 +722,10 @@ Every engine port is registered inside the engine and at a register of the top
 level. The top level's side of such a path crosses a channel, so it takes 60%
 of the period (566 ps) and the engine 40% (377 ps). The engine's constraints
 set 566 ps of external delay on every functional port. In ``func`` the scan
-ports, which carry nothing, take 377 ps of external delay at both levels.
+ports carry nothing, and the chip holds them still. The engine gives them 377
+ps of external delay and the top level a nominal 95 ps (10%), since a chain's
+first and last flip-flops can lie deep inside an engine, far from the top
+level's pin over the engine's north edge.
 
 ==============================================================  ========  ========
 top-level ports                                                 external  inside
@@ -829,9 +832,23 @@ south on M7 over the southern engines. Each southern engine carries its own
 bus and its northern neighbour's, 556 wires at the M7 pitch of 0.064 um, or 47
 um once the router's 25% derating is counted, 23% of its width. Spreading the
 drain pins along the pin edge makes these wires pass between the top level's
-M7 straps at a regular pitch and leaves no band of the engine's M6 unfed. The
-first merge stage of each column sits in the strip under its southern engine,
-and the final stage in the strip at the foot of the vertical channel.
+M7 straps at a regular pitch and leaves no band of the engine's M6 unfed.
+
+Each column's two skids and its first merge stand in the strip under the
+southern engine in twelve slices of 23 bits, each slice in a placement region
+under the drain pins of its bits. A bit therefore comes down from its pins on
+M7, meets a buffer in the strip that drives its skid registers, and leaves the
+merge's head register on one wire along the strip. The final stage, the skids'
+and merges' control and the last-beat bit, which that control reads, stand in
+a 50 um region at the foot of the vertical channel, with the ``px_*`` pins
+about it. With one region for each column, the merges sat at the channel's
+foot and drew all 552 skid bits of a column along the 16.2 um strip, which
+overflowed global routing (route-30).
+
+No cell can stand over an engine, and the top level has only M7 there, which
+runs north-south. Each scan pin over an engine therefore gets a buffer in the
+horizontal channel straight below it, and the nets over the engines, drain
+and scan, take no repair buffers.
 
 Pins
 ~~~~
@@ -923,7 +940,12 @@ Test
 
 Full scan uses SDFH flip-flops. The flow swaps them in after the floorplan and
 stitches the chains by location after global placement, by clock domain,
-without ending a chain on a synchronizer's first stage. In ``shift`` both
+without ending a chain on a synchronizer's first stage. At the top level a
+chain takes the registers of one clock gate after another, so that
+consecutive registers share a gate's tree: the strip's skid slots and the
+intake's rows hang on gates whose trees differ by tens of picoseconds, and a
+chain that hopped between them needed a hold buffer on nearly every shift
+path. In ``shift`` both
 clocks run at 100 MHz, ``scan_en`` is 1 and every clock gate is open through
 its test enable. The RTL ties the scan outputs to 0, and the chains exist from
 the stitch on.

@@ -18,12 +18,12 @@ sdc = ["constraints/scrubbird_rast_func.sdc"]
 name = "shift"
 sdc = ["constraints/scrubbird_rast_shift.sdc"]
 
-# scan ports carry nothing in func and keep the share of the period that they have in shift
+# scan ports carry nothing in func, where the chip holds them still, and keep a nominal budget
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
 
 [[macro]]
 name = "fakeram_256x128"

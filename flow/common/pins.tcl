@@ -100,19 +100,40 @@ proc strap_keepouts {pattern low high} {
   return $intervals
 }
 
-# The engines' drain beats cross a south engine on their way to the strip,
-# over which no buffer can stand; their nets run on M7 there, from the
-# engine's strong output buffer, and repairs leave them whole.
-proc drain_nets_over_engines {} {
-  global engine_orientation
+# Nets that cross an engine, over which no buffer can stand, run there on M7
+# and are left whole by repairs: the engines' drain beats on their way over a
+# south engine to the strip, and the nets between the top level's pins over
+# the engines and their buffers in the horizontal channel.
+proc nets_over_engines {} {
+  global engine_orientation over_engine_pin_layer
   set nets {}
   foreach engine [dict keys $engine_orientation] {
     foreach pin [get_pins -quiet $engine/drn_*] {
       lappend nets [get_nets -of_objects $pin]
     }
   }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [pin_layer $bterm] ne $over_engine_pin_layer} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[string match pin_buffer_* [[$iterm getInst] getName]]} {
+        lappend nets [get_nets -of_objects [get_ports [string map {[ \\[ ] \\]} [$bterm getName]]]]
+      }
+    }
+  }
   set_dont_touch $nets
   return [llength $nets]
+}
+
+proc pin_layer {bterm} {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return [[$box getTechLayer] getName]
+    }
+  }
+  return ""
 }
 
 # The tracks of a horizontal layer are shifted so that the pins of the given

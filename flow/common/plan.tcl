@@ -39,15 +39,6 @@ set hub_bands {intake 0.15 spine 0.55 dispatch 0.2 gap 0.1}
 # top-level straps on M7, which the pins over the engines keep clear of
 set m7_strap {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
 
-# pixel writer in the south strip: each column's skids and first merge under
-# its southern engine, the rest at the foot of the vertical channel
-set strip_regions {
-  west {u_pixwr.g_skid\\[0\\].* u_pixwr.g_skid\\[2\\].* u_pixwr.g_merge\\[0\\].*}
-  east {u_pixwr.g_skid\\[1\\].* u_pixwr.g_skid\\[3\\].* u_pixwr.g_merge\\[1\\].*}
-  middle {u_pixwr.*}
-}
-set strip_middle 50.0
-
 set pin_sides {
   west  {gl_*}
   south {px_* clk rst_n}
@@ -72,6 +63,10 @@ set clock_buffer BUFx12f_ASAP7_75t_SL
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set timing_corners {SS FF}
 set hold_margin 10.0
+# The top level's scan shift paths hop between the strip's clock-gated slots,
+# whose trees differ by tens of picoseconds; a margin of 10 ps there asked for
+# 5,500 hold buffers, which crowded the strip.
+set top_hold_margin 4.0
 set memory_masters {fakeram* fakeregfile*}
 set port_buffer BUFx4_ASAP7_75t_L
 set trunk_step 60.0

@@ -310,7 +310,23 @@ proc output_net {block inst pin} {
 # Strips of equal count are cut left to right and given to the port pairs in
 # the order of their pins along the edge; each chain ends at whichever end of
 # its strip lies nearer its output pin.
-proc scan_stitch {block flops ports avoid_last} {
+# As u_order, one clock net after another, so that consecutive registers of
+# a chain share a clock gate's tree except where the chain moves to the next
+# net. Registers behind different gates whose trees differ by tens of
+# picoseconds otherwise need a hold buffer on nearly every shift path.
+proc gated_order {flops toward_north band} {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set order {}
+  foreach name [lsort [dict keys $groups]] {
+    lappend order {*}[u_order [dict get $groups $name] $toward_north $band]
+  }
+  return $order
+}
+
+proc scan_stitch {block flops ports avoid_last {by_clock_net 0}} {
   set chains [llength $ports]
   set count [llength $flops]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -339,7 +355,11 @@ proc scan_stitch {block flops ports avoid_last} {
     foreach item [lrange $items $first $last] {
       lappend strip [lindex $item 0]
     }
-    set order [u_order $strip $toward_north [expr {5 * $dbu}]]
+    if {$by_clock_net} {
+      set order [gated_order $strip $toward_north [expr {5 * $dbu}]]
+    } else {
+      set order [u_order $strip $toward_north [expr {5 * $dbu}]]
+    }
     lassign [lindex $pairs $chain] in out
     lassign [bterm_center [$block findBTerm $out]] out_x out_y
     lassign [inst_center [lindex $order 0]] head_x head_y

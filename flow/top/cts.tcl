@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 
 set_routing_layers -signal M2-[lindex $top_layers 1] -clock M4-[lindex $top_layers 1]
 set_wire_rc -clock -layer $clock_wire_layer
-drain_nets_over_engines
+nets_over_engines
 
 puts "placement regions dropped: [drop_regions $block]"
 puts "ports given a buffer: [buffer_bare_ports $block $port_buffer {clk hclk}]"
@@ -99,7 +99,7 @@ report_clock_tree cts_tree $timing_corners
 # repair
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $top_hold_margin
 detailed_placement
 check_placement
 check_supplies $block

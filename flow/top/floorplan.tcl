@@ -1,5 +1,16 @@
 source [file dirname [info script]]/../common/stage.tcl
 
+# pixel writer in the south strip: each column's skids and first merge in
+# slices of bits under the drain pins of their bits; the final stage, the
+# skids' and merges' control and the last-beat bit, which that control reads,
+# at the foot of the vertical channel
+set strip_slices 12
+set strip_regions {
+  middle {u_pixwr.*}
+}
+set strip_ports {middle {px_*}}
+set strip_middle 50.0
+
 set engine_results $::env(ENGINE_RESULTS)
 source $engine_results/geometry.tcl
 set size [dict get $geometry $rev]
@@ -191,7 +202,7 @@ proc region_logic {registers taken} {
   while {[llength $stack] > 0} {
     set stack [lassign $stack current]
     foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
         continue
       }
       set driver [net_driver [$iterm getNet]]
@@ -214,18 +225,96 @@ proc region_logic {registers taken} {
 set strip [dict get $size strip_h]
 set middle_x [expr {[dict get $size vchannel_x] + $channel_w / 2}]
 set boxes [dict create \
-  west [list $hub 0 [expr {$middle_x - $strip_middle / 2}] $strip] \
-  middle [list [expr {$middle_x - $strip_middle / 2}] 0 [expr {$middle_x + $strip_middle / 2}] $strip] \
-  east [list [expr {$middle_x + $strip_middle / 2}] 0 $width $strip]]
+  middle [list [expr {$middle_x - $strip_middle / 2}] 0 [expr {$middle_x + $strip_middle / 2}] $strip]]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set taken [dict create]
-foreach {name patterns} $strip_regions {
-  set region [odb::dbRegion_create $block strip_$name]
-  lassign [dict get $boxes $name] x0 y0 x1 y1
+
+proc strip_group {block name box} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  lassign $box x0 y0 x1 y1
   odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
   $region setRegionType INCLUSIVE
-  set group [odb::dbGroup_create $region strip_$name]
+  return [odb::dbGroup_create $region $name]
+}
+
+# Each column's two skids and its first merge are cut into slices of bits,
+# each in a region under the drain pins of its bits. The bits then come down
+# from the pins, and only the merged bits run along the strip to the final
+# stage. With one region a column, the merges sat at the foot of the channel
+# and drew all 552 skid bits of the column along the strip.
+proc drain_bit {pin} {
+  if {[regexp {^drn_data\[([0-9]+)\]$} $pin -> bit]} {
+    return $bit
+  }
+  if {[regexp {^drn_addr\[([0-9]+)\]$} $pin -> bit]} {
+    return [expr {256 + $bit}]
+  }
+  if {$pin eq "drn_last"} {
+    return 275
+  }
+  return -1
+}
+
+proc drain_bit_order {block engine} {
+  set keyed {}
+  foreach iterm [[$block findInst $engine] getITerms] {
+    set bit [drain_bit [[$iterm getMTerm] getName]]
+    if {$bit >= 0} {
+      lassign [$iterm getAvgXY] found x y
+      lappend keyed [list $x $bit]
+    }
+  }
+  set bits {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend bits [lindex $item 1]
+  }
+  return $bits
+}
+
+set slice_members [dict create]
+foreach inst [$block getInsts] {
+  set inst_name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_pixwr\.g_skid\[([0-9])\]\.u_skid\.g_slot\[[0-9]\]\.stored\[([0-9]+)\]} $inst_name -> unit bit]} {
+    dict lappend slice_members [expr {$unit % 2}],$bit $inst
+  } elseif {[regexp {^u_pixwr\.g_merge\[([0-9])\]\.u_merge\.(head|tail)\[([0-9]+)\]} $inst_name -> unit - bit]} {
+    dict lappend slice_members $unit,$bit $inst
+  }
+}
+set column_spans [dict create \
+  0 [list u_engine0 u_engine2 $hub [expr {$middle_x - $strip_middle / 2}]] \
+  1 [list u_engine1 u_engine3 [expr {$middle_x + $strip_middle / 2}] $width]]
+foreach side {0 1} {
+  lassign [dict get $column_spans $side] south_engine north_engine low high
+  set bits [drain_bit_order $block $south_engine]
+  if {$bits ne [drain_bit_order $block $north_engine]} {
+    error "drain pins of $south_engine and $north_engine differ in order along x"
+  }
+  set bits [lsearch -all -inline -not -exact $bits 275]
+  set per_slice [expr {([llength $bits] + $strip_slices - 1) / $strip_slices}]
+  set step [expr {($high - $low) / double($strip_slices)}]
+  for {set slice 0} {$slice < $strip_slices} {incr slice} {
+    set x0 [expr {$low + $slice * $step}]
+    set group [strip_group $block strip_${side}_$slice [list $x0 0 [expr {$x0 + $step}] $strip]]
+    set registers {}
+    foreach bit [lrange $bits [expr {$slice * $per_slice}] [expr {($slice + 1) * $per_slice - 1}]] {
+      foreach inst [dict get $slice_members $side,$bit] {
+        $group addInst $inst
+        dict set taken [$inst getName] 1
+        lappend registers $inst
+      }
+    }
+    set logic [region_logic $registers taken]
+    foreach inst $logic {
+      $group addInst $inst
+    }
+    puts "region strip_${side}_$slice: [llength $registers] registers, [llength $logic] cells of their logic"
+  }
+}
+
+foreach {name patterns} $strip_regions {
+  set group [strip_group $block strip_$name [dict get $boxes $name]]
   set registers {}
   foreach inst [$block getInsts] {
     set inst_name [string map {\\ {}} [$inst getName]]
@@ -241,11 +330,22 @@ foreach {name patterns} $strip_regions {
       }
     }
   }
+  if {[dict exists $strip_ports $name]} {
+    foreach bterm [ports_matching $block [dict get $strip_ports $name]] {
+      set driver [net_driver [[$block findBTerm $bterm] getNet]]
+      if {$driver ne "NULL" && ![dict exists $taken [[$driver getInst] getName]]
+          && ![[[$driver getInst] getMaster] isSequential]} {
+        $group addInst [$driver getInst]
+        dict set taken [[$driver getInst] getName] 1
+        lappend registers [$driver getInst]
+      }
+    }
+  }
   set logic [region_logic $registers taken]
   foreach inst $logic {
     $group addInst $inst
   }
-  puts "region strip_$name: [llength $registers] registers, [llength $logic] cells of their logic"
+  puts "region strip_$name: [llength $registers] registers and port drivers, [llength $logic] cells of their logic"
 }
 
 save_stage floorplan

@@ -8,7 +8,7 @@ read_constraints $::env(SDC)
 set block [ord::get_db_block]
 
 set_routing_layers -signal M2-[lindex $top_layers 1] -clock M4-[lindex $top_layers 1]
-drain_nets_over_engines
+nets_over_engines
 global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
 
 check_macros $block

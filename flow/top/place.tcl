@@ -6,8 +6,101 @@ kit_setup
 read_constraints $::env(SDC)
 set block [ord::get_db_block]
 
+# A pin over an engine reaches the rest only on M7, which runs north-south,
+# so it gets a buffer in the horizontal channel straight below it; a repair
+# buffer would land at the nearest row, east or west along the die's edge.
+proc buffer_pins_over_engines {block y} {
+  global over_engine_pin_layer engine_output_buffer
+  set master [[ord::get_db] findMaster $engine_output_buffer]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [pin_layer $bterm] ne $over_engine_pin_layer || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $master pin_buffer_$name]
+    set inner [odb::dbNet_create $block pin_buffer_net_$name]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  global_connect
+  return $count
+}
+
+# Each drain output of an engine reaches its skid registers through a buffer
+# among them in the strip. The wire over the engine, which takes no repair,
+# then ends on one input with a sharp edge, and hold repair, which the skid
+# slots' gated clocks need, can pad the buffer's own net.
+proc buffer_drain_outputs {block master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set count 0
+  foreach engine [lsort [dict keys $::engine_orientation]] {
+    foreach iterm [[$block findInst $engine] getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {![string match drn_* $pin] || ![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set loads {}
+      foreach load [$net getITerms] {
+        if {$load ne $iterm} {
+          lappend loads $load
+        }
+      }
+      if {[llength $loads] == 0} {
+        continue
+      }
+      set name [string map {[ _ ] {}} ${engine}_$pin]
+      $net setDoNotTouch 0
+      set buffer [odb::dbInst_create $block $master drain_buffer_$name]
+      set inner [odb::dbNet_create $block drain_buffer_net_$name]
+      set x 0
+      set y 0
+      foreach load $loads {
+        lassign [$load getAvgXY] found load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+        $load disconnect
+        $load connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+      $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+      $buffer setPlacementStatus PLACED
+      incr count
+    }
+  }
+  global_connect
+  return $count
+}
+
+# The strip's regions have placed their cells. Kept, they would push the new
+# buffers below and the placement repair's out of the strip's slices.
+puts "placement regions dropped: [drop_regions $block]"
+puts "drain outputs buffered in the strip: [buffer_drain_outputs $block BUFx2_ASAP7_75t_L]"
+
+source $::env(ENGINE_RESULTS)/geometry.tcl
+set size [dict get $geometry $rev]
+set channel_middle [expr {[dict get $size channel_y] + [dict get $size channel_h] / 2}]
+puts "pins over the engines buffered in the channel: [buffer_pins_over_engines $block $channel_middle]"
+
 set_routing_layers -signal M2-[lindex $top_layers 1] -clock M4-[lindex $top_layers 1]
-drain_nets_over_engines
+nets_over_engines
 estimate_parasitics -placement
 repair_design
 detailed_placement

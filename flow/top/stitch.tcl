@@ -57,7 +57,7 @@ foreach clock $clocks {
   if {$needed > [llength $ports]} {
     puts "scan: [llength $members] registers on $clock need $needed chains of at most $chain_limit, the plan has [llength $ports]"
   }
-  set lengths [scan_stitch $block $members $ports $first_stages]
+  set lengths [scan_stitch $block $members $ports $first_stages 1]
   puts "scan chains on $clock: [llength $lengths], lengths $lengths"
 }
 puts "synchronizer first stages kept from chain ends: [llength $first_stages]"

@@ -800,8 +800,11 @@ Hub
 From west to east the hub holds the intake band at the west pins, a column of
 two ``fakeram_256x128`` (MY, pins east), the logic spine, a second column (R0,
 pins west), the dispatcher band, and the two ``fakeram7_256x32`` (R0, pins
-west), one just below and one just above the channel mouth. The columns are
-168 um tall from the south edge and fit revision B with 74 um to spare. The
+west), one just below and one just above the channel mouth. In each column
+the upper macro stands 2.16 um (two halos) above the lower one, since the
+pins next to a common edge had no way in on M4 when the two abutted. The
+columns are 170.2 um tall from the south edge and fit revision B with 69 um
+to spare. The
 bands take 15%, 55%, 20% and 10% of the width that the macros leave, 48.3 um
 in A and 38.3 um in B. The AHB slave is placed near its north pins.
 

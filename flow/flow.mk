@@ -91,6 +91,13 @@ runs/$(TOP)_placed.png: flow/picture.tcl $(TOP_LAYOUT)/placed.odb
 
 pictures: runs/$(ENGINE)_placed.png runs/$(TOP)_placed.png
 
+# the routed top level of a revision, on the routed engine's abstract
+runs/$(TOP)_final_$(REV).png: flow/picture.tcl $(TOP_LAYOUT)/final.odb
+	DEF=$(TOP_LAYOUT)/final.def LEFS=$(ENGINE_LAYOUT)/rast_engine.lef IMAGE=$@ $(PICTURE) flow/picture.tcl \
+	    > $(TOP_LAYOUT)/picture_final.log 2>&1 || (tail -20 $(TOP_LAYOUT)/picture_final.log; exit 1)
+
+pictures-final: runs/$(TOP)_final_$(REV).png
+
 # floorplan and scan targets on the placed levels, and a fixture that must fail
 check-floorplan: $(ENGINE_LAYOUT)/placed.odb $(TOP_LAYOUT)/placed.odb
 	tclsh flow/check_floorplan.tcl $(REV) $(ENGINE_LAYOUT) $(TOP_LAYOUT)
@@ -119,7 +126,7 @@ ci-layout:
 	$(MAKE) place-engine views-engine place-top
 
 .PHONY: floorplan-engine stitch-engine place-engine views-engine floorplan-top stitch-top place-top \
-	layout pictures check-floorplan early-engine-placed early-top-placed ci ci-layout
+	layout pictures pictures-final check-floorplan early-engine-placed early-top-placed ci ci-layout
 
 # Clock tree, routing and the final database, outside CI. Each stage is judged
 # before the next: no overflow and timing near met at global routing.
@@ -171,7 +178,11 @@ $(TOP_LAYOUT)/global_route.odb: $(call sums,flow/top/global_route.tcl) $(TOP_LAY
 $(TOP_LAYOUT)/route.odb: $(call sums,flow/top/route.tcl) $(TOP_LAYOUT)/global_route.odb
 	$(call top_stage,route)
 
-$(TOP_LAYOUT)/final.odb: $(call sums,flow/top/final.tcl) $(TOP_LAYOUT)/route.odb
+# the last hold misses are mended on the routed database
+$(TOP_LAYOUT)/eco.odb: $(call sums,flow/top/eco.tcl) $(TOP_LAYOUT)/route.odb
+	$(call top_stage,eco)
+
+$(TOP_LAYOUT)/final.odb: $(call sums,flow/top/final.tcl) $(TOP_LAYOUT)/eco.odb
 	$(call top_stage,final)
 
 $(TOP_LAYOUT)/final.gds: $(call sums,flow/gds.py) $(TOP_LAYOUT)/final.odb $(ENGINE_LAYOUT)/final.gds

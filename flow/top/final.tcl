@@ -1,7 +1,7 @@
 source [file dirname [info script]]/../common/stage.tcl
 
 set engine_results $::env(ENGINE_RESULTS)
-read_db $results/route.odb
+read_db $results/eco.odb
 set views [dict create]
 foreach corner $timing_corners {
   dict set views $corner [list $engine_results/rast_engine_$corner.lib]

@@ -93,14 +93,18 @@ foreach {name share} $hub_bands {
 set west_x [dict get $band intake]
 set east_column_x [expr {$west_x + $parambuf_w + [dict get $band spine]}]
 set tilelist_x [expr {$east_column_x + $parambuf_w + [dict get $band dispatch]}]
+# The upper macro of each column stands two halos above the lower one: abutted,
+# their pins next to the common edge had no way in on M4 clear of the other
+# macro (two spacing violations after detailed routing).
+set upper_y [expr {$parambuf_h + 2 * $top_macro_halo}]
 foreach name $parambuf x [list $west_x $west_x $east_column_x $east_column_x] \
-    y [list 0 $parambuf_h 0 $parambuf_h] orient {MY MY R0 R0} {
+    y [list 0 $upper_y 0 $upper_y] orient {MY MY R0 R0} {
   place_fixed $name $x $y $orient
 }
 set channel_y [dict get $size channel_y]
 place_fixed [lindex $tilelist 0] $tilelist_x [expr {$channel_y - $tilelist_h}] R0
 place_fixed [lindex $tilelist 1] $tilelist_x [expr {$channel_y + $channel_h}] R0
-if {2 * $parambuf_h > $height} {
+if {$upper_y + $parambuf_h > $height} {
   error "parameter buffer columns do not fit the die height $height"
 }
 

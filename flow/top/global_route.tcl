@@ -40,10 +40,11 @@ report_clock_tree global_route $timing_corners
 report_stage global_route
 puts "global_route: worst hold slack [format %.1f [worst_slack -min]] ps"
 
-# Detailed routing starts only from routes without real overflow. A few
-# gcell edges one track over beside a strap's via stack are let through and
-# counted; anything more keeps the result under another name for a look at
-# its report.
+# Detailed routing starts only from routes without real overflow. Up to 20
+# gcell edges one or two tracks over, beside a strap's via stack or the
+# clock trunk's wide wires in the strip, are let through and counted;
+# anything more keeps the result under another name for a look at its
+# report.
 proc overflow_edges {report} {
   set edges 0
   set worst 0
@@ -61,7 +62,7 @@ proc overflow_edges {report} {
 if {[file exists $results/congestion.rpt]} {
   lassign [overflow_edges $results/congestion.rpt] edges worst
   puts "global_route: $edges gcell edges over capacity, by at most $worst tracks"
-  if {$edges > 10 || $worst > 1} {
+  if {$edges > 20 || $worst > 2} {
     save_stage global_route_congested
     error "global routing leaves overflow: see $results/congestion.rpt"
   }

@@ -34,3 +34,21 @@ route-32,scrubbird_rast,a,synthesis at 375a907 (LANES 4),global route (overflow)
 route-33,rast_engine,b,synthesis at 375a907 (LANES 4),final (extracted),47.0,0.0,8.0,0,0,11962,0.56,route_engine_signoff.rst
 route-34,scrubbird_rast,b,synthesis at 375a907 (LANES 4),clock tree,55.7,0.0,4.4,,,,,route_top_clock.rst
 route-35,scrubbird_rast,b,synthesis at 375a907 (LANES 4),global route (overflow),-113.1,-578.2,-1.5,4901,,101349,0.84,route_top_clock.rst
+route-36,scrubbird_rast,a,trial (a81f883 RTL),global route (overflow),,,,8733,,,,route_top_strip.rst
+route-37,scrubbird_rast,a,trial (a81f883 RTL),global route (overflow),,,,16567,,,,route_top_strip.rst
+route-38,scrubbird_rast,a,trial (output-stage clock gate),global route (overflow),,,,15039,,,,route_top_strip.rst
+route-39,scrubbird_rast,a,trial (output-stage clock gate),global route (overflow),,,,10007,,,,route_top_strip.rst
+route-40,scrubbird_rast,a,trial (output-stage clock gate),global route (overflow),,,,9208,,,,route_top_strip.rst
+route-41,scrubbird_rast,a,trial (merge head register),global route (overflow),,,,995,,,,route_top_strip.rst
+route-42,scrubbird_rast,a,trial (merge head register),global route (overflow),40.0,0.0,0.5,852,,,,route_top_strip.rst
+route-43,scrubbird_rast,a,trial (merge head register),global route (overflow),71.9,0.0,3.7,790,,,,route_top_strip.rst
+route-44,scrubbird_rast,a,trial (merge head register),global route (overflow),-147.0,-264.7,-12.1,982,,,,route_top_strip.rst
+route-45,scrubbird_rast,a,trial (merge head register),global route (overflow),-85.4,-3059.6,-19.6,656,,,,route_top_strip.rst
+route-46,scrubbird_rast,a,trial (merge head register),global route (overflow),27.9,0.0,-19.6,16,,,,route_top_strip.rst
+route-47,scrubbird_rast,b,trial (merge head register),global route (overflow),,,,32222,,,,route_top_strip.rst
+route-48,scrubbird_rast,a,trial (merge head register),global route (overflow),88.1,0.0,7.7,6,,,,route_top_strip.rst
+route-49,scrubbird_rast,a,trial (merge head register),global route,32.3,0.0,7.7,0,,,,route_top_strip.rst
+route-50,scrubbird_rast,a,trial (merge head register),global route,92.1,0.0,8.1,0,,,,route_top_strip.rst
+route-51,scrubbird_rast,a,synthesis at 5223b1f,final (extracted),28.7,0.0,9.3,12 (at most 2 tracks),0,104049,0.82,route_top_strip.rst
+route-52,scrubbird_rast,b,synthesis at 5223b1f,final (extracted),45.0,0.0,8.9,1 (1 track),0,100454,0.83,route_top_strip.rst
+route-53,scrubbird_rast,a,synthesis at 5223b1f,final (extracted),68.2,0.0,9.4,0,0,103418,0.81,route_top_strip.rst

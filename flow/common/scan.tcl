@@ -367,8 +367,13 @@ proc scan_stitch {block flops ports avoid_last {by_clock_net 0}} {
     if {abs($head_x - $out_x) + abs($head_y - $out_y) < abs($tail_x - $out_x) + abs($tail_y - $out_y)} {
       set order [lreverse $order]
     }
-    if {[llength $order] > 1 && [lsearch -exact $avoid_last [lindex $order end]] >= 0} {
-      set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    set keep [llength $order]
+    while {$keep > 0 && [lsearch -exact $avoid_last [lindex $order [expr {$keep - 1}]]] >= 0} {
+      incr keep -1
+    }
+    if {$keep > 0 && $keep < [llength $order]} {
+      set last [lindex $order [expr {$keep - 1}]]
+      set order [concat [lrange $order 0 [expr {$keep - 2}]] [lrange $order $keep end] [list $last]]
     }
 
     set port [$block findBTerm $in]

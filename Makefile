@@ -32,8 +32,8 @@ synth: synth-engine synth-top
 # sign-off
 check:
 	@test "$(sort $(wildcard rtl/*.sv))" = "$(sort $(RTL_FILES))" || (echo "design.json does not list exactly rtl/*.sv"; exit 1)
-	signoff run signoff/$(ENGINE).toml --only lock,design,bench
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(ENGINE).toml --only lock,design,bench,coverage
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage
 
 # The top's draw of mutants covers the engine's RTL too, since the engine is
 # simulated as RTL inside the top's bench.

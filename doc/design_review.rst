@@ -101,7 +101,9 @@ Findings R13 to R15 came from a second review of the plan.
      - minor
      - The chain count follows the synthesized flip-flop count, first
        planned as six per engine.
-     - the scan shift simulation (open)
+     - ``make check-scan`` on the routed netlists of both revisions: eight
+       chains of 1,332 to 1,333 flip-flops in each engine and 40 at the top
+       level, of at most 1,396, shift through (route-52, route-53)
    * - R11
      - The M7 drain corridor over the southern engines needs about 47 um
        after routing derating and leaves a band of the engine's M6 unfed.

@@ -185,10 +185,13 @@ proc buffer_bare_ports {block master_name skip} {
       $input connect $net
       $output connect $inner
     } else {
-      $bterm disconnect
-      $bterm connect $inner
-      $input connect $net
-      $output connect $inner
+      # the port keeps its net, whose name the netlist gives the port
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      $input connect $inner
+      $output connect $net
     }
     place_near $buffer {*}[bterm_center $bterm]
     $buffer setDoNotTouch 1

@@ -922,12 +922,19 @@ M1, M2  both   0.018 um, 0.54 um pitch      rails along the rows
 M5      both   0.12 um, 2.7 um pitch        mesh, reached by the macros' M4 rails
 M6      both   0.288 um, 2.7 um pitch       mesh, the engine's supply pins
 M7      top    0.544 um, 10.8 um pitch      straps over everything, engines included
-M8      top    1.6 um, 20 um pitch          power only
-M9      top    1.6 um, 40 um pitch per net  power only, feed points
+M8      top    2.0 um, 6 um pitch per net   power only
+M9      top    2.0 um, 10 um pitch per net  power only, feed points
 ======  =====  ===========================  =======================================
 
+With 1.6 um straps on M8 every 20 um and on M9 every 40 um, the top level's
+drop was 4.1% on VDD and 3.8% on VSS (revision A's first whole sign-off run),
+most of it in M8 and M9 between the feed points and the engines, whose
+current sign-off draws at each engine's centre. The kit allows straps of at
+most 2 um there, so the straps are denser instead.
+
 Supplies enter the M9 straps at feed points on a 40 um grid, which stand for
-the SoC's upper mesh. Static IR drop is at most 3% per rail. The drops of the
+the SoC's upper mesh: VDD at x = 15 + 40k um and VSS at x = 10 + 40k um, both
+at y = 20 + 40j um. Static IR drop is at most 3% per rail. The drops of the
 levels add, so the budget is shared as 1% inside each engine, from its M6
 pins, and 2% at the top level, from the feed points to the engine pins and the
 top level's cells. The lateral drop on the engine's M6 under the drain

@@ -11,10 +11,11 @@ def = "build/scrubbird_rast/$rev/final.def"
 gds = "build/scrubbird_rast/$rev/final.gds"
 
 # Supplies enter the M9 straps at feed points on a 40 um grid, which stand for
-# the chip's upper mesh: VDD straps lie at x = 30 + 40k um and VSS straps at
-# x = 10 + 40k um, and the points at y = 20 + 40j um fit both revisions.
+# the chip's upper mesh: VDD straps lie at x = 15 + 10k um and VSS straps at
+# x = 10 + 10k um, and every fourth of each takes points at y = 20 + 40j um,
+# which fit both revisions.
 [power]
-sources.VDD = [["M9", 30.0, 20.0], ["M9", 30.0, 60.0], ["M9", 30.0, 100.0], ["M9", 30.0, 140.0], ["M9", 30.0, 180.0], ["M9", 30.0, 220.0], ["M9", 70.0, 20.0], ["M9", 70.0, 60.0], ["M9", 70.0, 100.0], ["M9", 70.0, 140.0], ["M9", 70.0, 180.0], ["M9", 70.0, 220.0], ["M9", 110.0, 20.0], ["M9", 110.0, 60.0], ["M9", 110.0, 100.0], ["M9", 110.0, 140.0], ["M9", 110.0, 180.0], ["M9", 110.0, 220.0], ["M9", 150.0, 20.0], ["M9", 150.0, 60.0], ["M9", 150.0, 100.0], ["M9", 150.0, 140.0], ["M9", 150.0, 180.0], ["M9", 150.0, 220.0], ["M9", 190.0, 20.0], ["M9", 190.0, 60.0], ["M9", 190.0, 100.0], ["M9", 190.0, 140.0], ["M9", 190.0, 180.0], ["M9", 190.0, 220.0], ["M9", 230.0, 20.0], ["M9", 230.0, 60.0], ["M9", 230.0, 100.0], ["M9", 230.0, 140.0], ["M9", 230.0, 180.0], ["M9", 230.0, 220.0], ["M9", 270.0, 20.0], ["M9", 270.0, 60.0], ["M9", 270.0, 100.0], ["M9", 270.0, 140.0], ["M9", 270.0, 180.0], ["M9", 270.0, 220.0], ["M9", 310.0, 20.0], ["M9", 310.0, 60.0], ["M9", 310.0, 100.0], ["M9", 310.0, 140.0], ["M9", 310.0, 180.0], ["M9", 310.0, 220.0], ["M9", 350.0, 20.0], ["M9", 350.0, 60.0], ["M9", 350.0, 100.0], ["M9", 350.0, 140.0], ["M9", 350.0, 180.0], ["M9", 350.0, 220.0], ["M9", 390.0, 20.0], ["M9", 390.0, 60.0], ["M9", 390.0, 100.0], ["M9", 390.0, 140.0], ["M9", 390.0, 180.0], ["M9", 390.0, 220.0], ["M9", 430.0, 20.0], ["M9", 430.0, 60.0], ["M9", 430.0, 100.0], ["M9", 430.0, 140.0], ["M9", 430.0, 180.0], ["M9", 430.0, 220.0], ["M9", 470.0, 20.0], ["M9", 470.0, 60.0], ["M9", 470.0, 100.0], ["M9", 470.0, 140.0], ["M9", 470.0, 180.0], ["M9", 470.0, 220.0]]
+sources.VDD = [["M9", 15.0, 20.0], ["M9", 15.0, 60.0], ["M9", 15.0, 100.0], ["M9", 15.0, 140.0], ["M9", 15.0, 180.0], ["M9", 15.0, 220.0], ["M9", 55.0, 20.0], ["M9", 55.0, 60.0], ["M9", 55.0, 100.0], ["M9", 55.0, 140.0], ["M9", 55.0, 180.0], ["M9", 55.0, 220.0], ["M9", 95.0, 20.0], ["M9", 95.0, 60.0], ["M9", 95.0, 100.0], ["M9", 95.0, 140.0], ["M9", 95.0, 180.0], ["M9", 95.0, 220.0], ["M9", 135.0, 20.0], ["M9", 135.0, 60.0], ["M9", 135.0, 100.0], ["M9", 135.0, 140.0], ["M9", 135.0, 180.0], ["M9", 135.0, 220.0], ["M9", 175.0, 20.0], ["M9", 175.0, 60.0], ["M9", 175.0, 100.0], ["M9", 175.0, 140.0], ["M9", 175.0, 180.0], ["M9", 175.0, 220.0], ["M9", 215.0, 20.0], ["M9", 215.0, 60.0], ["M9", 215.0, 100.0], ["M9", 215.0, 140.0], ["M9", 215.0, 180.0], ["M9", 215.0, 220.0], ["M9", 255.0, 20.0], ["M9", 255.0, 60.0], ["M9", 255.0, 100.0], ["M9", 255.0, 140.0], ["M9", 255.0, 180.0], ["M9", 255.0, 220.0], ["M9", 295.0, 20.0], ["M9", 295.0, 60.0], ["M9", 295.0, 100.0], ["M9", 295.0, 140.0], ["M9", 295.0, 180.0], ["M9", 295.0, 220.0], ["M9", 335.0, 20.0], ["M9", 335.0, 60.0], ["M9", 335.0, 100.0], ["M9", 335.0, 140.0], ["M9", 335.0, 180.0], ["M9", 335.0, 220.0], ["M9", 375.0, 20.0], ["M9", 375.0, 60.0], ["M9", 375.0, 100.0], ["M9", 375.0, 140.0], ["M9", 375.0, 180.0], ["M9", 375.0, 220.0], ["M9", 415.0, 20.0], ["M9", 415.0, 60.0], ["M9", 415.0, 100.0], ["M9", 415.0, 140.0], ["M9", 415.0, 180.0], ["M9", 415.0, 220.0], ["M9", 455.0, 20.0], ["M9", 455.0, 60.0], ["M9", 455.0, 100.0], ["M9", 455.0, 140.0], ["M9", 455.0, 180.0], ["M9", 455.0, 220.0], ["M9", 495.0, 20.0], ["M9", 495.0, 60.0], ["M9", 495.0, 100.0], ["M9", 495.0, 140.0], ["M9", 495.0, 180.0], ["M9", 495.0, 220.0]]
 sources.VSS = [["M9", 10.0, 20.0], ["M9", 10.0, 60.0], ["M9", 10.0, 100.0], ["M9", 10.0, 140.0], ["M9", 10.0, 180.0], ["M9", 10.0, 220.0], ["M9", 50.0, 20.0], ["M9", 50.0, 60.0], ["M9", 50.0, 100.0], ["M9", 50.0, 140.0], ["M9", 50.0, 180.0], ["M9", 50.0, 220.0], ["M9", 90.0, 20.0], ["M9", 90.0, 60.0], ["M9", 90.0, 100.0], ["M9", 90.0, 140.0], ["M9", 90.0, 180.0], ["M9", 90.0, 220.0], ["M9", 130.0, 20.0], ["M9", 130.0, 60.0], ["M9", 130.0, 100.0], ["M9", 130.0, 140.0], ["M9", 130.0, 180.0], ["M9", 130.0, 220.0], ["M9", 170.0, 20.0], ["M9", 170.0, 60.0], ["M9", 170.0, 100.0], ["M9", 170.0, 140.0], ["M9", 170.0, 180.0], ["M9", 170.0, 220.0], ["M9", 210.0, 20.0], ["M9", 210.0, 60.0], ["M9", 210.0, 100.0], ["M9", 210.0, 140.0], ["M9", 210.0, 180.0], ["M9", 210.0, 220.0], ["M9", 250.0, 20.0], ["M9", 250.0, 60.0], ["M9", 250.0, 100.0], ["M9", 250.0, 140.0], ["M9", 250.0, 180.0], ["M9", 250.0, 220.0], ["M9", 290.0, 20.0], ["M9", 290.0, 60.0], ["M9", 290.0, 100.0], ["M9", 290.0, 140.0], ["M9", 290.0, 180.0], ["M9", 290.0, 220.0], ["M9", 330.0, 20.0], ["M9", 330.0, 60.0], ["M9", 330.0, 100.0], ["M9", 330.0, 140.0], ["M9", 330.0, 180.0], ["M9", 330.0, 220.0], ["M9", 370.0, 20.0], ["M9", 370.0, 60.0], ["M9", 370.0, 100.0], ["M9", 370.0, 140.0], ["M9", 370.0, 180.0], ["M9", 370.0, 220.0], ["M9", 410.0, 20.0], ["M9", 410.0, 60.0], ["M9", 410.0, 100.0], ["M9", 410.0, 140.0], ["M9", 410.0, 180.0], ["M9", 410.0, 220.0], ["M9", 450.0, 20.0], ["M9", 450.0, 60.0], ["M9", 450.0, 100.0], ["M9", 450.0, 140.0], ["M9", 450.0, 180.0], ["M9", 450.0, 220.0], ["M9", 490.0, 20.0], ["M9", 490.0, 60.0], ["M9", 490.0, 100.0], ["M9", 490.0, 140.0], ["M9", 490.0, 180.0], ["M9", 490.0, 220.0]]
 
 [[mode]]

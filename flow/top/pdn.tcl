@@ -9,8 +9,10 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # Rails and an M5 and M6 mesh where the top level has cells, M7 straps over
-# everything, engines included, and M8 and M9 for power alone. The M9 straps
-# of each net lie 40 um apart, so that the feed points form a 40 um grid.
+# everything, engines included, and M8 and M9 for power alone. Every fourth M9
+# strap of each net takes feed points, which form a 40 um grid. With M8 and M9
+# straps 20 and 40 um apart the drop was twice the top level's 2%, and the kit
+# allows them 2 um at most, so they stand denser.
 define_pdn_grid -name core
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -18,8 +20,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width [dict get $m7_strap width] -spacing [dict get $m7_strap spacing] \
   -pitch [dict get $m7_strap pitch] -offset [dict get $m7_strap offset]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 10.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 10.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -621,6 +621,33 @@ def case_close_out():
     return stream.beats
 
 
+# Tiles 0 to 3 of row 27 are rendered in batch 0 and open again in batch 1 as
+# first parts of new lists. Each new list goes to the engine that still holds
+# the earlier copy of its tile waiting for its drain, so it takes the other
+# half. Batch 2 holds 400 records that no list uses ahead of the last parts, so
+# that the earlier copies have drained when the last parts arrive, and a last
+# part must find the half of its own copy.
+def case_reopen():
+    rng = random.Random(16)
+    stream = Stream()
+    row = 27
+    batch = stream.batch()
+    for column in range(4):
+        batch.part(column, row, [batch.add(covering_splat(rng, column, row, rng.randrange(20, 61))) for _ in range(2)])
+    batch.close()
+    batch = stream.batch()
+    for column in range(4):
+        batch.part(column, row, [batch.add(covering_splat(rng, column, row, rng.randrange(60, 121)))], continued=True)
+    batch.close()
+    batch = stream.batch()
+    for _ in range(400):
+        batch.add(random_splat(rng, rng.uniform(0, 64), row * TILE + rng.uniform(0, 16), 0.5, 6.0, 128))
+    for column in range(4):
+        batch.part(column, row, tile_entries(rng, batch, column, row, 4))
+    batch.close()
+    return stream.beats
+
+
 def check_loop(result):
     for tile, job in zip(result.tiles, result.jobs):
         last = job.gaussians[-1]
@@ -669,6 +696,16 @@ def check_last_done(result):
         assert all(before.done), f"tile ({tile.column}, {tile.row}) is not done at record {finishing}"
 
 
+def check_reopen(result):
+    for earlier, tile, job in zip(result.tiles[:4], result.tiles[4:], result.jobs[4:]):
+        assert (earlier.column, earlier.row) == (tile.column, tile.row), "reopened tiles out of order"
+        last_part = rast_model.Tile(tile.column, tile.row)
+        for gaussian in job.gaussians[1:]:
+            last_part.blend(gaussian)
+        assert tile.pixels() != earlier.pixels(), "a reopened tile matches its earlier copy"
+        assert tile.pixels() != last_part.pixels(), "a reopened tile's first part changes no pixel"
+
+
 def visible(tile):
     return {pixel for pixel, value in enumerate(tile.pixels()) if any(value)}
 
@@ -709,6 +746,7 @@ CASE_BUILDERS = [
     ("five_open", case_five_open, None, 0),
     ("tile_limit", case_tile_limit, None, rast_model.TILE_LIMIT),
     ("close_out", case_close_out, None, rast_model.LIST_OVERFLOW),
+    ("reopen", case_reopen, check_reopen, 0),
 ]
 
 

@@ -12,6 +12,7 @@ module scrubbird_rast_tb;
   localparam real HCLK_PHASE_NS = 0.317;
   localparam real WATCHDOG_NS = 500000.0;
   localparam int STALL_CYCLES = 20000;
+  localparam int CLEAR_TO_ERROR_CYCLES [3] = '{0, 3, 6};
 
   logic         clk;
   logic         rst_n;
@@ -606,6 +607,26 @@ module scrubbird_rast_tb;
     u_ahb.wait_all();
   endtask
 
+  // An error flagged in the core after an ERROR clear has reached it sets its
+  // bit again. The clear request rises as the write's data phase ends and acts
+  // in the core after its two-flop synchronizer, so a beat without credit sent
+  // from half a fabric cycle later must show NO_CREDIT in a later read, also
+  // while the clear's handshake is still completing.
+  task automatic ahb_clear_then_error();
+    int id;
+    foreach (CLEAR_TO_ERROR_CYCLES[i]) begin
+      repeat (20) @(posedge hclk);
+      id = u_ahb.push_write(REG_ERROR, 32'h8);
+      while (!u_ahb.result_resp.exists(id)) begin
+        @(negedge hclk);
+      end
+      repeat (CLEAR_TO_ERROR_CYCLES[i]) @(posedge clk);
+      u_sender.inject(16);
+      u_ahb.poll(REG_ERROR, 32'h8, 32'h1f, 40,
+                 $sformatf("ERROR.NO_CREDIT flagged %0d core cycles after its clear", CLEAR_TO_ERROR_CYCLES[i]));
+    end
+  endtask
+
   // A read in the cycle after a write shows what the write did. ERROR.NO_CREDIT
   // is set first by a beat sent without credit while the held batch fills the
   // intake, and once cleared it must not read as set in any later cycle.
@@ -624,6 +645,7 @@ module scrubbird_rast_tb;
     u_sender.inject(16);
     u_ahb.poll(REG_ERROR, 32'h8, 32'h1f, 40, "ERROR.NO_CREDIT after a beat without credit");
     u_ahb.poll(REG_IRQ_STATUS, 32'h2, 32'h3, 20, "IRQ_STATUS.ERROR after a beat without credit");
+    ahb_clear_then_error();
 
     void'(u_ahb.push_write(REG_IRQ_ENABLE, 32'h2));
     void'(u_ahb.push_read(REG_IRQ_ENABLE, 32'h2));
@@ -732,6 +754,7 @@ module scrubbird_rast_tb;
         run_next("five_open");
         run_next("tile_limit");
         run_next("close_out");
+        run_next("reopen");
       end
       "offscreen": begin
         run_plain("offscreen", 90, 10);

@@ -23,14 +23,15 @@ foreach corner $timing_corners {
 }
 puts "eco: before, worst setup slack [format %.1f [worst_slack -max]] ps, worst hold slack [format %.1f [worst_slack -min]] ps"
 
-# Hold repair on the routed design. Only the new and resized cells move, and
-# the nets on their pins are routed anew.
+# Slew and hold repair on the routed design. Only the new and resized cells
+# move, and the nets on their pins are routed anew.
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -hold -hold_margin $top_hold_margin
 
 set touched {}

@@ -110,7 +110,11 @@ Findings R13 to R15 came from a second review of the plan.
      - minor
      - Drain pins are spread along the pin edge so the wires interleave with
        the straps. The lateral drop counts in the engine's 1% share.
-     - the top's IR analysis and the global-route congestion map (open)
+     - The top level's sign-off: static drop 1.93% in revision A and
+       1.66% in B, against the top level's 2% (route-54, route-55). Global
+       routing left no M7 gcell edge over capacity, and the routed drain and
+       scan wires take 18.3% of the M7 tracks over each southern engine in
+       A (18.0% and 18.3% in B), under the plan's 23%.
    * - R12
      - About 270 ``px_*`` pins do not fit under a 10 um channel.
      - minor

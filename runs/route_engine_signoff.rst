@@ -114,3 +114,19 @@ The quick run ``--only slack,electrical,clocks`` before the port buffers
 failed electrical on ``port_buffers`` (drn_ready, rec_valid, scan_out[0..7]);
 the whole run after them passed it. Figures that touch the accumulators rest
 on their typical-only views and are estimates.
+
+Runs of the frozen RTL
+----------------------
+
+After the review's RTL fixes and the RTL freeze (5223b1f) the engine's whole
+sign-off ran again on the same routed layouts and the restreamed GDS files,
+with ``--record``: revision b at d61ccaf, whose inputs equal those of f972a6d
+(every file that its report lists has f972a6d's content), and revision a
+in a clean checkout of f972a6d, after a run in the shared checkout had read a
+bench file in the middle of an edit. Both end::
+
+    SIGNOFF PASS rast_engine-b: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS rast_engine-a: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +53.8 ps (a) and +52.9 ps (b), hold +7.2 ps and +6.7 ps, IR drop 0.67%
+and 0.38%, 44.6 mW on the sustained workload in each.

@@ -52,3 +52,6 @@ route-50,scrubbird_rast,a,trial (merge head register),global route,92.1,0.0,8.1,
 route-51,scrubbird_rast,a,synthesis at 5223b1f,final (extracted),28.7,0.0,9.3,12 (at most 2 tracks),0,104049,0.82,route_top_strip.rst
 route-52,scrubbird_rast,b,synthesis at 5223b1f,final (extracted),45.0,0.0,8.9,1 (1 track),0,100454,0.83,route_top_strip.rst
 route-53,scrubbird_rast,a,synthesis at 5223b1f,final (extracted),68.2,0.0,9.4,0,0,103418,0.81,route_top_strip.rst
+route-54,scrubbird_rast,a,synthesis at 5223b1f (flow f972a6d),final (extracted),33.6,0.0,9.8,1 (1 track),0,103469,0.81,route_top_signoff.rst
+route-55,scrubbird_rast,b,synthesis at 5223b1f (flow f972a6d),final (extracted),73.2,0.0,9.6,1 (1 track),0,100416,0.83,route_top_signoff.rst
+route-56,scrubbird_rast,b,synthesis at 5223b1f (ECO with slew repair),final (extracted),73.4,0.0,9.6,1 (1 track),0,,,route_top_signoff.rst

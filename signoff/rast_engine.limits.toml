@@ -21,3 +21,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: the synthesized engine at 50% starting utilization
+# gives a 22,878 um2 die; revision B, at most 55%, lies within it
+[[goal]]
+figure = "die_area_um2"
+max = 22900

@@ -67,3 +67,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_tile_time_ratio"
 max = 1.10
+
+# outline at RTL freeze: four engines at 50% starting utilization, the hub,
+# the strip and two 10 um channels give 504.90 x 252.45 um (2:1); revision B
+# lies within it
+[[goal]]
+figure = "die_area_um2"
+max = 127500

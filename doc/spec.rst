@@ -654,6 +654,31 @@ tiles an engine is 8,192 cycles. The limit is R <= 1.10.
 Sizes and budgets
 -----------------
 
+Planned sizes
+~~~~~~~~~~~~~
+
+==============  =============================  ===============================
+level           estimate                       planned after trial synthesis
+==============  =============================  ===============================
+engine          27,000 cells, 8 x 64x64        about 67,400 cells, 4 x 128x64
+top level, own  14,000 cells, 4 x 256x128,     about 19,400 cells, 4 x 256x128,
+                2 x 256x32                     2 x 256x32
+whole block     about 122,000 cells,           about 289,000 cells,
+                38 macros                      22 macros
+==============  =============================  ===============================
+
+The estimates are those of the requirements. The planned sizes are those of
+the synthesis of the frozen RTL, which the sign-off runs of both levels record
+as 67,415 cells in the engine and 19,378 in the top level's own logic. The
+whole block holds four engines and the top level's own cells, and its 22
+macros are the four accumulators of each engine and the six hub memories. The
+trial synthesis below set the lane count and with it these sizes.
+
+The cell settings of the sign-off limits, 54,000 for the engine and 28,000
+for the top level, are twice the estimates and are not planned sizes. They
+bound the size check, which allows 1.5 times each, 81,000 and 42,000
+synthesized cells. The planned sizes lie within both.
+
 Trial synthesis
 ~~~~~~~~~~~~~~~
 
@@ -673,23 +698,34 @@ top level, own         18,853   9,865       10,026          4 fakeram_256x128,  
 whole block     4      290,729  54,913      52,002          22
 ==============  =====  =======  ==========  ==============  =========================  ======
 
-The estimate of 122,000 cells (27,000 in each engine and 14,000 in the top
-level) is missed by a factor of 2.4 at LANES = 4, and by 3.4 at LANES = 8.
-Three causes dominate. The exact completed-square setup of Numerics needs a
-division for K, two square roots, a reciprocal and a square root per row,
-which make the coverage unit about 21,200 cells. Each lane needs about eleven
-multipliers (shear, two scales, two squares, the exponent constant, opacity,
-transmittance and three color weights). The pipelines that reach 1.06 GHz are
-deep, with 14 lane stages and about 1,100 flip-flops a lane at LANES = 8. The
-top level's own count exceeds its 14,000 mainly through the pixel writer's
-four 276-bit skids, which hold 5,903 of its flip-flops.
+The estimate of 122,000 cells is missed by a factor of 2.4 at LANES = 4, and
+by 3.4 at LANES = 8. The run record "Trial synthesis and the lane count" gives
+the cells by unit at LANES = 8 and their causes.
 
-The engine's cell limit is 54,000 and the size check allows 1.5 times that,
-81,000 synthesized cells. LANES = 8 fails it and LANES = 4 passes, and 4 is
-also nearer the estimate, so LANES = 4. Each lane then owns 64 pixels and a
-``fakeregfile_128x64``, and the block holds 22 macros instead of 38. The tile
-time doubles to 64N cycles, which the pixel port still matches for N >= 2. The
-top level's limit is 28,000 cells, and its check allows 42,000.
+================================  ==============  ==============================================
+unit                              cells, 8 lanes  cause
+================================  ==============  ==============================================
+``eng_lane``, each                about 8,400     about eleven multipliers for the exact
+                                                  falloff, alpha and blend, and a
+                                                  fourteen-stage pipeline
+``eng_coverage``                  about 21,300    exact division and square roots for the
+                                                  setup, and four row units
+``eng_window`` and ``eng_xbar``   about 6,600
+``eng_drain``                     3,700
+================================  ==============  ==============================================
+
+The multipliers of a lane are those of Numerics: the shear, two scales, two
+squares, the exponent constant, opacity, transmittance and three color
+weights. The coverage unit's setup divides B by A for K, takes the roots SA
+and SD and a reciprocal, and each row unit takes a square root. The top level's
+own count exceeds its 14,000 mainly through the pixel writer's skids, four
+slots of 276 bits for each engine, which hold 4,484 of its 9,865 flip-flops.
+
+The engine's size check allows 81,000 synthesized cells. LANES = 8 fails it
+and LANES = 4 passes, and 4 is also nearer the estimate, so LANES = 4. Each
+lane then owns 64 pixels and a ``fakeregfile_128x64``, and the block holds 22
+macros instead of 38. The tile time doubles to 64N cycles, which the pixel
+port still matches for N >= 2.
 
 Scan chains
 ~~~~~~~~~~~
@@ -727,15 +763,15 @@ ps of external delay and the top level a nominal 95 ps (10%), since a chain's
 first and last flip-flops can lie deep inside an engine, far from the top
 level's pin over the engine's north edge.
 
-==============================================================  ========  ========
-top-level ports                                                 external  inside
-==============================================================  ========  ========
-``gl_valid``, ``gl_kind``, ``gl_data`` in, ``gl_credit`` out    380 ps    533 ps
-``px_valid``, ``px_addr``, ``px_data`` out                      470 ps    443 ps
-``px_ready`` in, output stage's clock gate and the merges' pops  420 ps    493 ps
-AHB-Lite in and out, ``irq``                                    1,100 ps  1,370 ps
-every port in ``shift``                                         4,000 ps  5,970 ps
-==============================================================  ========  ========
+================================================================  ========  ========
+top-level ports                                                   external  inside
+================================================================  ========  ========
+``gl_valid``, ``gl_kind``, ``gl_data`` in, ``gl_credit`` out      380 ps    533 ps
+``px_valid``, ``px_addr``, ``px_data`` out                        470 ps    443 ps
+``px_ready`` in, output stage's clock gate and the merges' pops   420 ps    493 ps
+AHB-Lite in and out, ``irq``                                      1,100 ps  1,370 ps
+every port in ``shift``                                           4,000 ps  5,970 ps
+================================================================  ========  ========
 
 The time inside is the period less the external delay and the setup
 uncertainty. Inputs are driven by ``BUFx4_ASAP7_75t_L``, and outputs carry 5
@@ -772,7 +808,11 @@ this for the engine core's height, rounds it to rows (0.27 um) and sites
 (0.054 um), and adds four rows and twenty sites (1.08 um) around each core. It
 writes the sizes of both revisions for the top level's floorplan. The figures
 below are derived from the trial synthesis, and the floorplan recomputes them
-from every netlist it reads.
+from every netlist it reads. The four-lane engine of 67,419 cells gives a die
+of 504.90 x 252.45 um in revision A and 504.90 x 239.49 um in B, engines of
+202.23 x 113.13 um and 207.25 x 106.65 um, and a hub 90.45 and 80.41 um wide
+(run record "Placement at four lanes", section Sizes). The routed layouts of
+the frozen netlists have the same die.
 
 Revision B removes 48 rows (12.96 um, 5.1% of the height) along the whole
 north edge, 24 from each engine row. The hub narrows by 10 um and each engine

@@ -2,132 +2,180 @@ Scrubbird-RAST integration notes
 ================================
 
 Scrubbird-RAST is a hard block of the headset SoC that rasterizes the Gaussian
-splats of one eye. The SoC places two. It takes records from the sort engine
-on its west edge, returns pixels on its south edge and is controlled over
-AHB-Lite on its north edge. The east edge abuts the ISP. The block contains
-four instances of one hardened partition, the render engine ``rast_engine``.
-It is delivered in two revisions of one frozen netlist, revision A and
-revision B, the latter with a lower north edge. Ports and registers are
-specified in "Scrubbird-RAST interface", and the design, its floorplan and its
-budgets in "Scrubbird-RAST specification".
+splats of one eye, and the SoC places two. It takes records from the sort
+engine on its west edge, returns pixels on its south edge and is controlled
+over AHB-Lite on its north edge. The east edge abuts the ISP. The block
+contains four instances of one hardened partition, the render engine
+``rast_engine``. It is delivered in two revisions of one frozen RTL and one
+pair of synthesized netlists, revision A and revision B, the latter with a
+lower north edge. Ports and registers are specified in "Scrubbird-RAST
+interface", and the design, its floorplan and its budgets in "Scrubbird-RAST
+specification". For the sign-off state of each level and revision, see the
+README's status.
 
 Hand-off views
 --------------
 
-``make`` builds the views into ``build/``, the engine's under
-``build/rast_engine`` and the block's under ``build/scrubbird_rast``. Layout
-views go into a folder per revision (``a`` or ``b``), chosen with
-``make REV=b``. Synthesis does not depend on the revision. In the table, "in
-the flow" means that a make target builds the view, and "planned" that no
-stage writes it yet.
+``make handoff`` writes the hand-off views of each revision under
+``build/handoff/<rev>/``.
+
+.. views table
+
+Pins
+----
+
+``make handoff`` writes the pin list of each revision to
+``build/handoff/<rev>/scrubbird_rast/pins.csv``. The block has 588 signal
+pins, grouped by edge as follows. Places are the spans in which the floorplan
+places each group, in um from the block's southwest corner, and each pin lies
+on a routing track within its span.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 40 16 20
+   :widths: 8 34 7 7 10 34
 
-   * - view
-     - path
-     - make target
-     - state
-   * - synthesized netlists
-     - ``build/rast_engine/synth.v``, ``build/scrubbird_rast/synth.v`` (the
-       engine as a black box)
-     - ``synth``
-     - in the flow
-   * - constraints, ``func`` and ``shift``
-     - ``constraints/rast_engine_func.sdc``, ``rast_engine_shift.sdc``,
-       ``scrubbird_rast_func.sdc``, ``scrubbird_rast_shift.sdc``
-     - sources
-     - in the flow
-   * - engine netlists with scan chains
-     - ``build/rast_engine/REV/stitch.v``, ``placed.v``, ``placed.def``
-     - ``place-engine``
-     - in the flow
-   * - engine abstract
-     - ``build/rast_engine/REV/rast_engine.lef``
-     - ``views-engine``
-     - in the flow
-   * - engine Liberty, SS, TT and FF
-     - ``build/rast_engine/REV/rast_engine_SS.lib``, ``_TT.lib``,
-       ``_FF.lib``
-     - ``views-engine``
-     - in the flow
-   * - block netlists with scan chains
-     - ``build/scrubbird_rast/REV/stitch.v``, ``placed.v``, ``placed.def``
-     - ``place-top``
-     - in the flow
-   * - clock tree, routing and final netlists
-     - ``cts.def``, ``routed.def``, ``final.def``, ``final.v`` in each
-       layout folder
-     - ``cts-``, ``route-``, ``final-``
-     - planned
-   * - GDS of the engine and of the block, engines merged
-     - ``final.gds`` in each layout folder
-     - ``final-``
-     - planned
-   * - SPEF of both levels
-     - each layout folder
-     - ``route-``
-     - planned
-   * - block abstract and Liberty
-     - ``build/scrubbird_rast/REV/``
-     - not yet named
-     - planned
-   * - pin lists of both revisions
-     - ``build/scrubbird_rast/REV/``
-     - not yet named
-     - planned
+   * - edge
+     - ports
+     - pins
+     - layer
+     - clock
+     - place
+   * - west
+     - Gaussian link: ``gl_valid``, ``gl_kind[1:0]``, ``gl_data[127:0]`` in,
+       ``gl_credit`` out
+     - 132
+     - M4
+     - ``clk``
+     - middle half of revision A's height, y 63.1 to 189.3, data and control
+       interleaved
+   * - south
+     - pixel writer: ``px_valid``, ``px_addr[18:0]``, ``px_data[255:0]`` out,
+       ``px_ready`` in
+     - 277
+     - M5
+     - ``clk``
+     - 40 um centred on revision A's vertical channel, x 277.7 to 317.7, data
+       and control interleaved
+   * - south
+     - ``clk``, ``rst_n``
+     - 2
+     - M5
+     -
+     - southwest corner, x 2 to 4
+   * - north
+     - AHB-Lite: ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``,
+       ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]``,
+       ``hready`` in, ``hreadyout``, ``hresp``, ``hrdata[31:0]`` out,
+       ``irq`` out, ``hclk``, ``hresetn`` and ``scan_en`` in
+     - 97
+     - M5
+     - ``hclk``, ``scan_en`` static
+     - over revision B's hub, x 2 to 78.4, write data, read data and control
+       interleaved
+   * - north
+     - ``scan_in[39]``, ``scan_out[39]``
+     - 2
+     - M5
+     - ``hclk``
+     - at the east end of the AHB-Lite span
+   * - north
+     - ``scan_in[38:0]``, ``scan_out[38:0]``
+     - 78
+     - M7
+     - ``clk``
+     - over the engines, x 92.5 to 502.9, between the top level's M7 straps,
+       the west engines' chains over the west half and the east engines'
+       over the east half, with the top level's own chains spread among them
+   * - east
+     - none
+     - 0
+     -
+     -
+     - abuts the ISP
 
-The views that the flow makes today come from placed databases, before the
-clock tree and routing. Their timing uses ideal clocks and parasitics
-estimated from placement, and the kit's SRAM views are typical only, so every
-timing figure from them is an estimate. No level has been signed off.
+Every input is timed as driven by ``BUFx4_ASAP7_75t_L``, and every output
+into 5 fF, or 10 fF for AHB-Lite and ``irq``. The external delays are taken
+from the mean clock arrival at the port registers.
 
-The engine partition
---------------------
+.. list-table::
+   :header-rows: 1
 
-The engine is hardened once for each revision and placed four times in a 2 x 2
-array, with its pin edge toward the horizontal channel in every orientation
-(``u_engine0`` MX in the southwest, ``u_engine1`` R180 in the southeast,
-``u_engine2`` R0 in the northwest, ``u_engine3`` MY in the northeast). Its
-views are built before the block's, which reads its abstract and its SS
-Liberty in the floorplan. The abstract blocks M1 to M6 over the whole engine,
-apart from its pins and supply straps. Signals therefore cross an engine only
-on M7. The engine's supply pins are its M6 straps, on which the block's M7
-straps land. Every engine port is registered at the pin, and the engine keeps
-40% of the period between its pin and its register. Its Liberty is written
-from the ``func`` constraints without their driving cells.
+   * - ports
+     - external delay, ``func``
+   * - ``gl_*`` in and out
+     - 380 ps
+   * - ``px_*`` out
+     - 470 ps
+   * - ``px_ready`` in
+     - 420 ps
+   * - AHB-Lite in and out, ``irq``
+     - 1,100 ps
+   * - ``scan_in[38:0]``, ``scan_out[38:0]``
+     - 95 ps, nominal
+   * - ``scan_in[39]``, ``scan_out[39]``
+     - 1,000 ps, nominal
+
+In ``shift`` every port has 4 ns of external delay. Every output comes from a
+register next to its pin and every input enters one, except ``px_ready`` and
+the AHB-Lite address phase, whose same-cycle handshakes the interface
+document describes. The sort engine, which abuts the west edge, and the pixel
+receiver must be timed against the same clock reference.
 
 Clocks
 ------
 
-``clk`` enters at the southwest corner of the south edge, on M5 between 2 and
-4 um from the west edge, from the GPU clock spine. It runs at 1.06 GHz. Inside
-the block the insertion delay to any flip-flop is at most 600 ps and the skew
-at most 100 ps, engine flip-flops included. To the spine the block is a clock
-sink of up to 600 ps latency. The link and pixel budgets are taken from the
-mean clock arrival at the port registers, and the sort engine and the pixel
-receiver must be timed against the same reference.
+``clk`` is the 1.06 GHz core clock from the GPU clock spine. It enters at the
+southwest corner of the south edge, on M5 between 2 and 4 um from the west
+edge. Its trunk runs east along the south strip, north up the vertical
+channel and east and west along the horizontal channel to the four engine
+clock pins, with equal branches to the four engines. Inside the block the
+insertion delay to any flip-flop is at most 600 ps and the skew at most
+100 ps, engine flip-flops included. To the spine the block is a clock sink,
+and the insertion delay that the block's timing views carry at ``clk`` is
+given in the README's targets.
 
-``hclk`` is the 400 MHz fabric clock, asynchronous to ``clk``, and enters with
-the AHB-Lite pins on the north edge. Both clocks run at 100 MHz in ``shift``.
-Both must run while either reset is asserted.
+``hclk`` is the 400 MHz fabric clock, asynchronous to ``clk``. It enters with
+the AHB-Lite pins on the north edge and reaches only the AHB slave. Both
+clocks run at 100 MHz in ``shift``.
 
 Resets
 ------
 
-``rst_n`` may be asserted and released at any time, because it enters a
-two-stage synchronizer. It must stay low for at least two ``clk`` cycles with
-the clock running. ``hresetn`` must be asserted and released synchronously to
-``hclk``, as AHB-Lite requires.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
 
-The two resets are independent and may come in either order. A reset of one
-domain alone is defined in the interface document, section "Resets of one
-domain". The sort engine must be reset with the core. After ``rst_n`` is
-released it starts from zero credits and sends only as ``gl_credit`` grants
-them. For a cold start, assert both resets with both clocks running, release
-them in either order, and write ``CTRL.ENABLE``. The core starts no batch
-until then.
+   * - reset
+     - timing
+     - what it resets
+   * - ``rst_n``
+     - active low, asynchronous to ``clk``, through a two-stage synchronizer
+     - All core state: link beats in the FIFO and in flight, batches, tiles in
+       the engines, the beat on ``px_*``, the ERROR bits and the BATCHES and
+       TILES counts. It acts after four ``clk`` edges, and ``gl_credit`` and
+       ``px_valid`` fall after three.
+   * - ``hresetn``
+     - active low, synchronous to ``hclk``, used directly
+     - Every AHB-Lite register, which returns to its reset value, and
+       ``irq``, which falls. It acts at the first ``hclk`` edge at which it
+       is low. In the core, ENABLE falls, so the core finishes the batch that
+       it holds and starts no other.
+
+``rst_n`` may be asserted and released at any time, and must stay low for at
+least two ``clk`` cycles with the clock running. ``hresetn`` must be asserted
+and released synchronously to ``hclk``, as AHB-Lite requires. Every flip-flop
+is reset synchronously, and each domain holds its reset notice until the
+other has returned it, so both clocks must run while either reset is
+asserted.
+
+The two resets are independent and may come in either order. What a reset of
+one domain alone does at the ports and registers is given in the interface
+document, section "Resets of one domain". The sort engine must be reset with
+the core. After ``rst_n`` is released the block grants 16 link credits, one
+``gl_credit`` pulse a cycle, and the sort engine, which starts from zero
+credits, sends only as they arrive. For a cold start, assert both resets with
+both clocks running, release them in either order, and write ``CTRL.ENABLE``.
+The core starts no batch until then.
 
 AHB-Lite window
 ---------------
@@ -138,31 +186,147 @@ with a two-cycle ERROR response. Only 32-bit transfers are supported. OKAY
 transfers take no wait state. ``hburst`` and ``hprot`` are ignored. ``irq`` is
 a level, active high, registered in the ``hclk`` domain.
 
-Edges and revision B
---------------------
+Power
+-----
 
-The west edge holds the Gaussian link, the south edge the pixel writer and the
-core clock and reset, and the north edge the AHB-Lite slave, the interrupt,
-``hclk``, ``hresetn`` and the scan ports. The east edge abuts the ISP and has
-no pins. The pin places are given in the specification, section "Floorplan".
+The block has one supply pair, VDD and VSS. Its signals are routed on M1 to
+M7, and M8 and M9 carry power only. It carries its own grid from M1 to M9 and
+is fed from above at the M9 straps.
 
-Revision B removes a strip of about 5% of the block height (48 rows) along the
-full north edge and keeps the width. The west, south and east pins keep their
-exact positions, and the clock entry is unchanged. The north pins keep their
-order and their places along the edge, which lies lower. The RTL and
-synthesized netlists are those of revision A, and B is to be proved equivalent
-to A. A comparison of the two revisions' pin lists is to show the kept edges
-unchanged, and is planned with the pin lists.
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps
+     - use
+   * - M1, M2
+     - 0.018 um, 0.54 um pitch
+     - rails along the rows
+   * - M5
+     - 0.12 um, 2.7 um pitch
+     - mesh where the top level has cells, reached by the memories' M4 rails
+   * - M6
+     - 0.288 um, 2.7 um pitch
+     - mesh, and the engines' supply pins
+   * - M7
+     - 0.544 um, 10.8 um pitch
+     - straps over the whole block, engines included, landing on the engines'
+       M6 pins
+   * - M8
+     - 2.0 um, 6 um pitch per net
+     - power only
+   * - M9
+     - 2.0 um, 10 um pitch per net
+     - power only, feed points
+
+The SoC's upper mesh must feed the M9 straps at points on a 40 um grid: VDD at
+x = 15 + 40k um and VSS at x = 10 + 40k um, for k = 0 to 12, both at y = 20 +
+40j um, for j = 0 to 5. These 78 points a net lie inside the die of both
+revisions. The block's IR-drop analysis takes them as ideal sources, so any
+drop in the SoC's mesh above them adds to the block's figures.
+
+Static IR drop is at most 3% of the supply per rail. The drops of the two
+levels add, so the specification shares the budget out as 2% at the top
+level, from the feed points to the engine pins and the top level's cells, and
+1% inside each engine, from its M6 pins. For the figures, see the README's
+targets.
 
 Scan
 ----
 
-Full scan runs through 40 chains with their own ports (``scan_in[39:0]``,
-``scan_out[39:0]``) and one ``scan_en``. Chains 0 to 31 run through the
-engines, eight each, with engine e holding chains 8e to 8e + 7. Chains 32 to
-38 hold the block's ``clk`` flip-flops and chain 39 its ``hclk`` flip-flops,
-and no chain holds more than 1,500 flip-flops. ``scan_en`` must be 0 in
-functional use. In ``shift`` it is 1, both clocks run at 100 MHz, every clock
-gate is open, and each scan port has 4 ns of external delay. The RTL ties the
-scan outputs to 0, and the chains exist from the layout's scan stitch on. Test
-patterns must therefore be made on the stitched netlists.
+Full scan runs through 40 chains with their own ports and one ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - flip-flops in a chain
+   * - 0 to 31, chains 8e to 8e + 7 in engine e
+     - ``clk``
+     - at most 1,333
+   * - 32 to 38
+     - ``clk``, the top level's own flip-flops
+     - at most 1,396
+   * - 39
+     - ``hclk``
+     - 145
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The counts are those of
+the routed layouts, and no chain may exceed 1,500 flip-flops. No chain
+crosses a clock domain or ends on a synchronizer's first stage. ``scan_en``
+must be 0 in functional use. In ``shift`` it is 1, both clocks run at 100 MHz
+and every clock gate is open through its test enable. A full load of the
+longest chain takes 1,396 shift cycles, about 14 us. The RTL ties
+the scan outputs to 0 and the chains exist from the layout's scan stitch on,
+so test patterns must be made on the netlists of the layout. The stitch
+orders each chain by location, so the order within a chain can differ between
+the revisions, and each revision needs its own patterns.
+
+Revision B
+----------
+
+Revision B removes a strip of 48 rows (12.96 um, 5.1% of revision A's height)
+along the full north edge and keeps the width. The figures below are those of
+the run record "Placement at four lanes", section Sizes. The routed layouts
+of the frozen netlists have the same die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item (um)
+     - revision A
+     - revision B
+   * - die
+     - 504.90 x 252.45
+     - 504.90 x 239.49
+   * - hub width
+     - 90.45
+     - 80.41
+   * - engine (core)
+     - 202.23 x 113.13 (200.07 x 110.97)
+     - 207.25 x 106.65 (205.09 x 104.49)
+   * - engine starting utilization
+     - 50.0%
+     - 51.8%
+   * - horizontal channel, bottom edge
+     - y 129.33
+     - y 122.85
+
+Each engine row loses 6.48 um of height, and each engine gains 5.02 um of
+width from the hub, which keeps its core under the 55% utilization that B
+allows. The horizontal channel moves down by 6.48 um and the vertical one
+west by 5.02 um. The engines keep their orientations, and the south strip
+(16.2 um) and the channels (9.99 um) keep their widths. The west and south
+pins and the clock entry keep their exact positions. The north pins keep
+their order and their places along the edge, which lies lower. The
+floorplan computes their places in both revisions from the same figures, those
+of the AHB-Lite group from revision B's hub and those of the scan pins over
+the engines from revision A's hub and die width.
+
+Everything else is the same in both revisions: the RTL, the synthesized
+netlists, the constraints, the pin names and the chain assignment. The
+layouts differ, so each revision has its own GDS, netlists with their scan
+chains, parasitics, abstracts and timing views, for the block and for the
+engine. The engine of one revision does not fit the other. The two
+revisions' pin lists are compared for the kept edges, and the README's status
+gives the result.
+
+Estimates
+---------
+
+The SRAM macros have typical-only timing views: ``fakeram_256x128`` and
+``fakeram7_256x32`` in the hub and ``fakeregfile_128x64`` in the engines.
+The constraints derate them by 10% early and late, against 5% for cells and
+nets. Every setup and hold figure of a path to or from one of these macros,
+at the slow and the fast corner, rests on those views and is an estimate.
+
+For the IR-drop analysis the top level draws the specification's per-macro
+power for the hub memories, 5 mW for each ``fakeram_256x128`` and 2 mW for
+each ``fakeram7_256x32``, as estimates. The engine's configuration names no
+per-macro power, so its own analysis takes the accumulators' power from their
+typical-only views. In the engine's sign-off run of revision A (run record
+"Routed engine and its sign-off"), the memories drew 23.5 mW of the engine's
+44.6 mW on the sustained workload. The top level's analysis draws each engine's current at the
+engine's centre rather than through its M6 pins. The block's power and every
+IR-drop figure are therefore estimates.

@@ -40,31 +40,21 @@ report_clock_tree global_route $timing_corners
 report_stage global_route
 puts "global_route: worst hold slack [format %.1f [worst_slack -min]] ps"
 
-# Detailed routing starts only from routes without real overflow. Up to 20
-# gcell edges one or two tracks over, beside a strap's via stack or the
-# clock trunk's wide wires in the strip, are let through and counted;
-# anything more keeps the result under another name for a look at its
-# report.
-proc overflow_edges {report} {
+# Detailed routing starts only from routes without overflow. The router
+# writes the report only where edges are over, after the first routes or the
+# update after repair, and a result with overflow is kept under another name
+# for a look at it.
+if {[file exists $results/congestion.rpt]} {
   set edges 0
-  set worst 0
-  set file [open $report]
+  set file [open $results/congestion.rpt]
   foreach line [split [read $file] "\n"] {
-    if {[regexp {congestion:([0-9]+)} $line -> over]} {
+    if {[regexp {congestion:([0-9]+)} $line]} {
       incr edges
-      set worst [expr {max($worst, $over)}]
     }
   }
   close $file
-  return [list $edges $worst]
+  save_stage global_route_congested
+  error "global routing leaves $edges gcell edges over capacity: see $results/congestion.rpt"
 }
-
-if {[file exists $results/congestion.rpt]} {
-  lassign [overflow_edges $results/congestion.rpt] edges worst
-  puts "global_route: $edges gcell edges over capacity, by at most $worst tracks"
-  if {$edges > 20 || $worst > 2} {
-    save_stage global_route_congested
-    error "global routing leaves overflow: see $results/congestion.rpt"
-  }
-}
+puts "global_route: no gcell edge over capacity"
 save_stage global_route

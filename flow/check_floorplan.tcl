@@ -548,8 +548,12 @@ if {[file exists $top_def]} {
       incr off
     }
   }
+  # revision b is held to revision a's placed pins, which must exist
   set other $top_layout/../a/placed.def
-  if {$rev eq "b" && [file exists $other]} {
+  if {$rev eq "b" && ![file exists $other]} {
+    fail pins "no placed revision a at $other to compare revision b's pins with"
+    incr off
+  } elseif {$rev eq "b"} {
     set reference [read_def $other]
     set north_order {}
     set reference_order {}

@@ -174,6 +174,38 @@ check-channels-negative:
 	cat $(CHECKS)/channels_negative.log
 	grep -q "FAIL u_engine0 to u_engine2: north-south channel 12.490 um" $(CHECKS)/channels_negative.log
 
+# revision b against revision a, on the layouts of COMPARE_STAGE
+
+COMPARE_STAGE ?= final
+COMPARE_OUT ?= build/signoff/$(TOP)-revisions
+COMPARE_ENTRY := clk rst_n
+compare_def = $(TOP_BUILD)/$(1)/$(COMPARE_STAGE).def
+
+# $(call compare_pins,revision a def,revision b def)
+compare_pins = python3 -B checks/compare_revisions.py --reference $(1) --revised $(2) \
+	--geometry $(ENGINE_BUILD)/a/geometry.tcl --plan flow/common/plan.tcl $(addprefix --entry ,$(COMPARE_ENTRY))
+
+# sign-off states ports, pin shapes and pin order, the own script the edges and the outline
+compare-revisions:
+	status=0; \
+	signoff run signoff/$(TOP)_revisions.toml -D stage=$(COMPARE_STAGE) --only frozen --out $(COMPARE_OUT) -j 4 \
+	    || status=1; \
+	$(call compare_pins,$(call compare_def,a),$(call compare_def,b)) || status=1; \
+	exit $$status
+
+# revision b with one west pin moved 0.576 um north, and a missing layout
+COMPARE_BAD := build/checks/compare_negative
+compare-revisions-negative:
+	mkdir -p $(COMPARE_BAD)
+	awk '/^ *- gl_data\[0\] /{pin = 1} pin && /\+ (FIXED|PLACED) \(/{$$5 += 576; pin = 0} {print}' \
+	    $(call compare_def,b) > $(COMPARE_BAD)/moved.def
+	! ( $(call compare_pins,$(call compare_def,a),$(COMPARE_BAD)/moved.def) ) > $(COMPARE_BAD)/moved.log
+	cat $(COMPARE_BAD)/moved.log
+	grep -q "^FAIL compare: west pin gl_data\[0\] moved" $(COMPARE_BAD)/moved.log
+	! ( $(call compare_pins,$(call compare_def,a),$(COMPARE_BAD)/missing.def) ) > $(COMPARE_BAD)/missing.log
+	cat $(COMPARE_BAD)/missing.log
+	grep -q "^FAIL compare: .*missing.def" $(COMPARE_BAD)/missing.log
+
 .PHONY: check-own check-own-negative check-scan check-scan-negative check-xstate check-xstate-negative check-vt \
 	check-vt-negative check-clock check-clock-negative check-flat check-flat-negative check-channels \
-	check-channels-negative
+	check-channels-negative compare-revisions compare-revisions-negative

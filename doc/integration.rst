@@ -151,8 +151,23 @@ full north edge and keeps the width. The west, south and east pins keep their
 exact positions, and the clock entry is unchanged. The north pins keep their
 order and their places along the edge, which lies lower. The RTL and
 synthesized netlists are those of revision A, and B is to be proved equivalent
-to A. A comparison of the two revisions' pin lists is to show the kept edges
-unchanged, and is planned with the pin lists.
+to A.
+
+``make compare-revisions`` compares the routed top level of revision B with
+that of revision A in two parts. The sign-off command's frozen check
+(configuration ``signoff/scrubbird_rast_revisions.toml``) starts from revision
+A's layout and requires the same ports, every pin but the north ones unchanged
+in layer and shape, and every pin on the same edge in the same order. The
+change of the die and of the north pins is excepted there, so the project's
+own comparison (``checks/compare_revisions.py``) covers it. It sorts the pins
+of both layouts by the die edge that they touch and prints the count of each
+edge. It then requires the west, south and east pins to be unchanged, the
+north pins to lie on revision B's north edge in revision A's order, ``clk``
+and ``rst_n`` to be unchanged, and the die to keep its origin and width and to
+lose exactly the strip of the floorplan, at least 5% of revision A's height.
+The logic of the two layouts is not compared, because each revision stitches
+its scan chains by location. ``make compare-revisions-negative`` moves one
+west pin in a copy of revision B's layout and expects the comparison to fail.
 
 Scan
 ----

@@ -166,7 +166,8 @@ north pins to lie on revision B's north edge in revision A's order, ``clk``
 and ``rst_n`` to be unchanged, and the die to keep its origin and width and to
 lose exactly the strip of the floorplan, at least 5% of revision A's height.
 The logic of the two layouts is not compared, because each revision stitches
-its scan chains by location. ``make compare-revisions-negative`` moves one
+its scan chains by location. Each revision's own sign-off proves its layout
+equal to the synthesized netlist instead. ``make compare-revisions-negative`` moves one
 west pin in a copy of revision B's layout and expects the comparison to fail.
 
 Scan

@@ -21,9 +21,9 @@ lef = "build/rast_engine/b/rast_engine.lef"
 lib = { slow = "build/rast_engine/b/rast_engine_SS.lib", typical = "build/rast_engine/b/rast_engine_TT.lib", fast = "build/rast_engine/b/rast_engine_FF.lib" }
 
 # Revision b is placed and routed afresh, so its cells, nets and clock tree
-# are not kept. Its logic differs from a's at every scan input, since the
-# chains are stitched by location, and each revision's own sign-off proves it
-# equal to the netlist instead.
+# are not kept. Its logic differs from a's at the scan inputs, since the
+# chains are stitched by location, so each revision's own sign-off proves its
+# layout equal to the synthesized netlist instead.
 [frozen]
 start = "build/scrubbird_rast/a/$stage.def"
 keep = ["ports", "pins", "pin_order", "outline"]

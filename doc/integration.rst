@@ -309,8 +309,25 @@ netlists, the constraints, the pin names and the chain assignment. The
 layouts differ, so each revision has its own GDS, netlists with their scan
 chains, parasitics, abstracts and timing views, for the block and for the
 engine. The engine of one revision does not fit the other. The two
-revisions' pin lists are compared for the kept edges, and the README's status
+revisions' pin lists are compared for the kept edges (below), and the README's status
 gives the result.
+
+``make compare-revisions`` compares the routed top level of revision B with
+that of revision A in two parts. The sign-off command's frozen check
+(configuration ``signoff/scrubbird_rast_revisions.toml``) starts from revision
+A's layout and requires the same ports, every pin but the north ones unchanged
+in layer and shape, and every pin on the same edge in the same order. The
+change of the die and of the north pins is excepted there, so the project's
+own comparison (``checks/compare_revisions.py``) covers it. It sorts the pins
+of both layouts by the die edge that they touch and prints the count of each
+edge. It then requires the west, south and east pins to be unchanged, the
+north pins to lie on revision B's north edge in revision A's order, ``clk``
+and ``rst_n`` to be unchanged, and the die to keep its origin and width and to
+lose exactly the strip of the floorplan, at least 5% of revision A's height.
+The logic of the two layouts is not compared, because each revision stitches
+its scan chains by location. Each revision's own sign-off proves its layout
+equal to the synthesized netlist instead. ``make compare-revisions-negative`` moves one
+west pin in a copy of revision B's layout and expects the comparison to fail.
 
 Estimates
 ---------

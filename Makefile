@@ -44,21 +44,44 @@ early: synth
 	signoff run signoff/$(ENGINE).toml --early $(ENGINE_BUILD)/synth.v -D rev=$(REV)
 	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/synth.v -D rev=$(REV)
 
+# Both revisions are built side by side; the sign-off runs take their turns,
+# one at a time, and each level's verdict is gathered at the end.
+SIGNOFF_FLAGS ?=
+SIGNOFF_TURN = flock build/signoff.lock
+
 signoff:
+	rm -rf build/verdicts && mkdir -p build/verdicts
+	$(MAKE) synth
+	$(MAKE) -k -j2 signoff-a signoff-b; status=$$?; \
+	$(MAKE) compare-revisions > build/verdicts/compare-revisions.log 2>&1 \
+	    && echo "compare-revisions: PASS" >> build/verdicts/summary \
+	    || { echo "compare-revisions: FAIL" >> build/verdicts/summary; status=1; }; \
+	cat build/verdicts/summary; \
+	exit $$status
+
+signoff-a signoff-b: signoff-%:
+	$(MAKE) REV=$* signoff-revision
+
+signoff-revision:
+	mkdir -p build/verdicts
 	status=0; \
-	for rev in a b; do \
-	    $(MAKE) REV=$$rev final-engine views-engine-final || status=1; \
-	    signoff run signoff/$(ENGINE).toml -D rev=$$rev || status=1; \
-	    $(MAKE) REV=$$rev final-top || status=1; \
-	    signoff run signoff/$(TOP).toml -D rev=$$rev || status=1; \
-	    $(MAKE) -k REV=$$rev CHECK_STAGE=final check-own || status=1; \
-	done; \
+	$(MAKE) final-engine views-engine-final || status=1; \
+	$(SIGNOFF_TURN) signoff run signoff/$(ENGINE).toml -D rev=$(REV) $(SIGNOFF_FLAGS) \
+	    > build/verdicts/$(ENGINE)-$(REV).log 2>&1 || status=1; \
+	echo "$(ENGINE)-$(REV): $$(tail -1 build/verdicts/$(ENGINE)-$(REV).log)" >> build/verdicts/summary; \
+	$(MAKE) final-top || status=1; \
+	$(SIGNOFF_TURN) signoff run signoff/$(TOP).toml -D rev=$(REV) $(SIGNOFF_FLAGS) \
+	    > build/verdicts/$(TOP)-$(REV).log 2>&1 || status=1; \
+	echo "$(TOP)-$(REV): $$(tail -1 build/verdicts/$(TOP)-$(REV).log)" >> build/verdicts/summary; \
+	$(MAKE) -k CHECK_STAGE=final check-own > build/verdicts/check-own-$(REV).log 2>&1 \
+	    && echo "check-own-$(REV): PASS" >> build/verdicts/summary \
+	    || { echo "check-own-$(REV): FAIL" >> build/verdicts/summary; status=1; }; \
 	exit $$status
 
 clean:
 	rm -rf $(ENGINE_BUILD) $(TOP_BUILD)
 
-.PHONY: all synth synth-engine synth-top check check-mutants early signoff clean
+.PHONY: all synth synth-engine synth-top check check-mutants early signoff signoff-a signoff-b signoff-revision clean
 
 include tools/tools.mk
 include flow/flow.mk

@@ -56,10 +56,11 @@ signoff:
 	exit $$status
 
 clean:
-	rm -rf $(ENGINE_BUILD) $(TOP_BUILD)
+	rm -rf $(ENGINE_BUILD) $(TOP_BUILD) build/handoff
 
 .PHONY: all synth synth-engine synth-top check check-mutants early signoff clean
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include checks/checks.mk

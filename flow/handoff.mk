@@ -1,0 +1,65 @@
+# The block's abstract and Liberty, from its routed layout on the routed
+# engine's views. Like the engine's, each Liberty view is written in a
+# session of its own; the corners run one after another, since they share
+# the stage's log.
+TOP_VIEWS := $(TOP_LAYOUT)/$(TOP).lef $(foreach corner,$(CORNERS),$(TOP_LAYOUT)/$(TOP)_$(corner).lib)
+
+$(TOP_LAYOUT)/$(TOP).lef: $(call sums,flow/top/abstract.tcl) $(TOP_LAYOUT)/final.odb
+	$(call top_stage,abstract)
+
+$(TOP_LAYOUT)/$(TOP)_%.lib: $(call sums,flow/top/timing_model.tcl) $(TOP_LAYOUT)/final.odb $(ENGINE_LAYOUT)/$(ENGINE)_%.lib
+	$(call top_stage,timing_model,CORNER=$*)
+	mv $(TOP_LAYOUT)/timing_model.log $(TOP_LAYOUT)/timing_model_$*.log
+
+$(TOP_LAYOUT)/$(TOP)_TT.lib: | $(TOP_LAYOUT)/$(TOP)_SS.lib
+$(TOP_LAYOUT)/$(TOP)_FF.lib: | $(TOP_LAYOUT)/$(TOP)_TT.lib
+
+views-top: views-engine-final
+	$(MAKE) ENGINE_VIEW_FROM=final $(TOP_VIEWS)
+
+# hand-off views of both levels for one revision, in build/handoff/REV/LEVEL
+HANDOFF := build/handoff/$(REV)
+HANDOFF_LEVELS := $(ENGINE) $(TOP)
+
+# $(call handoff_copy,level,view name,source)
+define handoff_copy
+$(HANDOFF)/$(1)/$(2): $(3)
+	mkdir -p $$(@D)
+	cp $$< $$@
+HANDOFF_FILES += $(HANDOFF)/$(1)/$(2)
+endef
+
+# $(call handoff_level,level,layout folder)
+define handoff_level
+$(call handoff_copy,$(1),$(1).gds,$(2)/final.gds)
+$(call handoff_copy,$(1),$(1)_synth.v,build/$(1)/synth.v)
+$(call handoff_copy,$(1),$(1).v,$(2)/final.v)
+$(call handoff_copy,$(1),$(1).spef,$(2)/final.spef)
+$(call handoff_copy,$(1),$(1)_func.sdc,constraints/$(1)_func.sdc)
+$(call handoff_copy,$(1),$(1)_shift.sdc,constraints/$(1)_shift.sdc)
+$(call handoff_copy,$(1),$(1).lef,$(2)/$(1).lef)
+$(foreach corner,$(CORNERS),$(eval $(call handoff_copy,$(1),$(1)_$(corner).lib,$(2)/$(1)_$(corner).lib)))
+
+$(HANDOFF)/$(1)/$(1)_pins.csv: $(call sums,flow/pin_list.py) $(2)/final.def
+	mkdir -p $$(@D)
+	python3 -B flow/pin_list.py --def $(2)/final.def --output $$@
+HANDOFF_FILES += $(HANDOFF)/$(1)/$(1)_pins.csv
+endef
+
+$(eval $(call handoff_level,$(ENGINE),$(ENGINE_LAYOUT)))
+$(eval $(call handoff_level,$(TOP),$(TOP_LAYOUT)))
+
+# The layouts and views are built first, each make call on the routed
+# engine's views; what is current is left as it is.
+handoff-rev:
+	$(MAKE) final-top
+	$(MAKE) views-top
+	$(MAKE) ENGINE_VIEW_FROM=final handoff-files
+
+handoff-files: $(HANDOFF_FILES)
+
+handoff:
+	$(MAKE) REV=a handoff-rev
+	$(MAKE) REV=b handoff-rev
+
+.PHONY: views-top handoff handoff-rev handoff-files

@@ -177,3 +177,73 @@ check-channels-negative:
 .PHONY: check-own check-own-negative check-scan check-scan-negative check-xstate check-xstate-negative check-vt \
 	check-vt-negative check-clock check-clock-negative check-flat check-flat-negative check-channels \
 	check-channels-negative
+
+# hand-off views of both levels against the routed layout: each abstract
+# against the final DEF, and each Liberty view against flat timing of the
+# hand-off netlists and parasitics under the same constraints
+
+# Both sessions read the same extraction, and no compared path of the block
+# enters an engine, so neither adds to the difference. What is left is the
+# view's own modelling: linear interpolation in its slew and load tables,
+# and the lumped capacitance that stands for each port's net, which moves
+# the delay of the port's driving cell. Each is about a picosecond.
+VIEW_TOLERANCE_PS := 3
+VIEW_CORNERS := SS FF
+VIEW_PORTS_$(ENGINE) := rec_* drn_* stat_*
+VIEW_PORTS_$(TOP) := gl_* px_* h* irq
+VIEWS_DIR := $(CHECKS)/views
+VIEW_HANDOFF := build/handoff/$(REV)
+view_libs = $(call check_cell_libs,$(1)) $(CHECK_MACRO_LIBS)
+
+# $(call view_session,level,corner,kind,report,view liberty,netlists,spef,more environment)
+define view_session
+mkdir -p $(VIEWS_DIR) && LIBS="$(call view_libs,$(2))" TOP=$(1) SDC=constraints/$(1)_func.sdc CORNER=$(2) \
+    PORTS="$(VIEW_PORTS_$(1))" KIND=$(3) REPORT=$(4) VIEW=$(5) WRAPPER=$(VIEWS_DIR)/$(1)_wrapper.v \
+    NETLISTS="$(6)" SPEF=$(7) $(8) $(CHECK_TIMER) checks/view_timing.tcl > $(basename $(4)).log 2>&1 \
+    || { tail -5 $(basename $(4)).log; echo "FAIL views timing: the $(3) session of $(1) at $(2) stopped"; false; }
+endef
+
+# $(call view_check,level,layout folder,flat netlists,flat environment)
+define view_check
+python3 -B checks/views.py lef --macro $(1) --lef $(VIEW_HANDOFF)/$(1)/$(1).lef --def $(2)/final.def
+python3 -B checks/views.py wrapper --top $(1) --netlist $(VIEW_HANDOFF)/$(1)/$(1).v --output $(VIEWS_DIR)/$(1)_wrapper.v
+$(foreach corner,$(VIEW_CORNERS),
+$(call view_session,$(1),$(corner),flat,$(VIEWS_DIR)/$(1)_flat_$(corner).rpt,,$(3),$(VIEW_HANDOFF)/$(1)/$(1).spef,$(4))
+$(call view_session,$(1),$(corner),view,$(VIEWS_DIR)/$(1)_view_$(corner).rpt,$(VIEW_HANDOFF)/$(1)/$(1)_$(corner).lib))
+python3 -B checks/views.py timing --tolerance-ps $(VIEW_TOLERANCE_PS) $(foreach corner,$(VIEW_CORNERS),\
+    --pair $(corner) $(VIEWS_DIR)/$(1)_flat_$(corner).rpt $(VIEWS_DIR)/$(1)_view_$(corner).rpt)
+endef
+
+VIEW_ENGINE_NETLIST := $(VIEW_HANDOFF)/$(ENGINE)/$(ENGINE).v
+VIEW_TOP_NETLISTS := $(VIEW_HANDOFF)/$(TOP)/$(TOP).v $(VIEW_ENGINE_NETLIST)
+VIEW_TOP_FLAT := BLOCK=$(ENGINE) BLOCK_SPEF=$(VIEW_HANDOFF)/$(ENGINE)/$(ENGINE).spef
+
+check-views:
+	mkdir -p $(VIEWS_DIR)
+	$(call view_check,$(ENGINE),$(ENGINE_LAYOUT),$(VIEW_ENGINE_NETLIST))
+	$(call view_check,$(TOP),$(TOP_LAYOUT),$(VIEW_TOP_NETLISTS),$(VIEW_TOP_FLAT))
+
+# The block's abstract with the direction of gl_valid turned, and its slow
+# Liberty with every table value 10% larger.
+VIEWS_BAD := $(CHECKS)/views_negative
+check-views-negative:
+	rm -rf $(VIEWS_BAD)
+	mkdir -p $(VIEWS_BAD)
+	sed '/^ *PIN gl_valid$$/,/^ *END gl_valid$$/ s/DIRECTION INPUT/DIRECTION OUTPUT/' \
+	    $(VIEW_HANDOFF)/$(TOP)/$(TOP).lef > $(VIEWS_BAD)/$(TOP).lef
+	! python3 -B checks/views.py lef --macro $(TOP) --lef $(VIEWS_BAD)/$(TOP).lef --def $(TOP_LAYOUT)/final.def \
+	    > $(VIEWS_BAD)/lef.log
+	cat $(VIEWS_BAD)/lef.log
+	grep -q "gl_valid: direction OUTPUT in the LEF, INPUT in the DEF" $(VIEWS_BAD)/lef.log
+	perl -pe 's/(-?\d+\.\d+)/sprintf("%.2f", $$1 * 1.1)/ge if /^\s*(values\()?"/' \
+	    $(VIEW_HANDOFF)/$(TOP)/$(TOP)_SS.lib > $(VIEWS_BAD)/$(TOP)_SS.lib
+	python3 -B checks/views.py wrapper --top $(TOP) --netlist $(VIEW_HANDOFF)/$(TOP)/$(TOP).v \
+	    --output $(VIEWS_DIR)/$(TOP)_wrapper.v
+	$(call view_session,$(TOP),SS,flat,$(VIEWS_BAD)/flat_SS.rpt,,$(VIEW_TOP_NETLISTS),$(VIEW_HANDOFF)/$(TOP)/$(TOP).spef,$(VIEW_TOP_FLAT))
+	$(call view_session,$(TOP),SS,view,$(VIEWS_BAD)/view_SS.rpt,$(VIEWS_BAD)/$(TOP)_SS.lib)
+	! python3 -B checks/views.py timing --tolerance-ps $(VIEW_TOLERANCE_PS) \
+	    --pair SS $(VIEWS_BAD)/flat_SS.rpt $(VIEWS_BAD)/view_SS.rpt > $(VIEWS_BAD)/timing.log
+	cat $(VIEWS_BAD)/timing.log
+	grep -q "^FAIL views timing: [0-9]* port checks differ" $(VIEWS_BAD)/timing.log
+
+.PHONY: check-views check-views-negative

@@ -40,10 +40,10 @@ $(call handoff_copy,$(1),$(1)_shift.sdc,constraints/$(1)_shift.sdc)
 $(call handoff_copy,$(1),$(1).lef,$(2)/$(1).lef)
 $(foreach corner,$(CORNERS),$(eval $(call handoff_copy,$(1),$(1)_$(corner).lib,$(2)/$(1)_$(corner).lib)))
 
-$(HANDOFF)/$(1)/$(1)_pins.csv: $(call sums,flow/pin_list.py) $(2)/final.def
+$(HANDOFF)/$(1)/pins.csv: $(call sums,flow/pin_list.py) $(2)/final.def
 	mkdir -p $$(@D)
 	python3 -B flow/pin_list.py --def $(2)/final.def --output $$@
-HANDOFF_FILES += $(HANDOFF)/$(1)/$(1)_pins.csv
+HANDOFF_FILES += $(HANDOFF)/$(1)/pins.csv
 endef
 
 $(eval $(call handoff_level,$(ENGINE),$(ENGINE_LAYOUT)))

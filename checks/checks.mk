@@ -244,6 +244,6 @@ check-views-negative:
 	! python3 -B checks/views.py timing --tolerance-ps $(VIEW_TOLERANCE_PS) \
 	    --pair SS $(VIEWS_BAD)/flat_SS.rpt $(VIEWS_BAD)/view_SS.rpt > $(VIEWS_BAD)/timing.log
 	cat $(VIEWS_BAD)/timing.log
-	grep -q "^FAIL views timing: [0-9]* port checks differ" $(VIEWS_BAD)/timing.log
+	grep -q "^FAIL views timing: [0-9]* of the port checks differ" $(VIEWS_BAD)/timing.log
 
 .PHONY: check-views check-views-negative

@@ -355,7 +355,7 @@ def command_timing(arguments):
     summary = (f"{compared} port checks at {', '.join(pair[0] for pair in arguments.pair)}, largest difference "
                f"{worst:+.2f} ps (tolerance {arguments.tolerance_ps:g} ps)")
     if faults:
-        print(f"FAIL views timing: {len(faults)} port checks differ; {summary}")
+        print(f"FAIL views timing: {len(faults)} of the port checks differ; {summary}")
         return 1
     print(f"PASS views timing: {summary}")
     return 0

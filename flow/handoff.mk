@@ -19,7 +19,6 @@ views-top: views-engine-final
 
 # hand-off views of both levels for one revision, in build/handoff/REV/LEVEL
 HANDOFF := build/handoff/$(REV)
-HANDOFF_LEVELS := $(ENGINE) $(TOP)
 
 # $(call handoff_copy,level,view name,source)
 define handoff_copy

@@ -38,5 +38,5 @@ foreach name {VDD VSS} {
 }
 
 # As the engine's, the abstract blocks every layer in use over the whole
-# block, apart from the pins.
+# block.
 write_abstract_lef -bloat_occupied_layers $results/scrubbird_rast.lef

@@ -79,10 +79,11 @@ signoff-revision:
 	exit $$status
 
 clean:
-	rm -rf $(ENGINE_BUILD) $(TOP_BUILD)
+	rm -rf $(ENGINE_BUILD) $(TOP_BUILD) build/handoff
 
 .PHONY: all synth synth-engine synth-top check check-mutants early signoff signoff-a signoff-b signoff-revision clean
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include checks/checks.mk

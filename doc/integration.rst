@@ -16,10 +16,165 @@ README's status.
 Hand-off views
 --------------
 
-``make handoff`` writes the hand-off views of each revision under
-``build/handoff/<rev>/``.
+``make handoff`` builds the views of both levels in both revisions into
+``build/handoff/<rev>/rast_engine/`` and ``build/handoff/<rev>/scrubbird_rast/``,
+and ``make REV=b handoff-rev`` builds those of one revision. It builds what is
+missing through the layout targets (``final-top``, which builds the engine
+first) and leaves current files as they are, because each stage restarts only
+when the content of one of its inputs changes. In the table, ``<level>``
+stands for ``rast_engine`` or ``scrubbird_rast``.
 
-.. views table
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 20 38
+
+   * - view
+     - file
+     - make target
+     - use
+   * - layout
+     - ``<level>.gds``
+     - ``final-engine``, ``final-top``
+     - chip assembly. The block's GDS contains the four engines. The cells of
+       the memories are empty, because the kit has no layout for them.
+   * - synthesized netlist
+     - ``<level>_synth.v``
+     - ``synth``
+     - the frozen netlist, before scan insertion. The block's netlist holds
+       the engine as a black box.
+   * - routed netlist
+     - ``<level>.v``
+     - ``final-engine``, ``final-top``
+     - gate-level simulation and timing of the routed layout, with its scan
+       chains, clock tree and repair buffers. The block's netlist
+       instantiates ``rast_engine`` four times.
+   * - parasitics
+     - ``<level>.spef``
+     - ``final-engine``, ``final-top``
+     - extracted from the routed layout with the kit's rules, one file that
+       serves every corner
+   * - constraints
+     - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - ``handoff``, from the sources
+     - the level's constraints by mode. The port delays are set from the
+       mean clock arrival at the port registers through the sign-off
+       command's SDC helper, which must be at hand where they are read.
+   * - abstract
+     - ``<level>.lef``
+     - ``views-engine-final``, ``views-top``
+     - placement and routing over the level. It gives the outline, the pins
+       and an obstruction over the whole level on every layer in use (M1 to
+       M6 in the engine, M1 to M9 in the block). The engine's supply pins are
+       its M6 straps, the block's are its M9 straps, on which the chip's mesh
+       lands.
+   * - timing views
+     - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``
+     - ``views-engine-final``, ``views-top``
+     - timing of the level as one cell at each corner
+   * - pin list
+     - ``pins.csv``
+     - ``handoff``
+     - pin positions, one row per pin shape, from the final DEF
+
+Each timing view is written in a session of its own from the routed database,
+with its clock tree and its extracted parasitics, and from the ``func``
+constraints less their driving cells, which the arcs would otherwise contain.
+The block's view times its four engines through the engine's views of the same
+corner. The setup and hold arcs contain the constraints' 5% derate. The delay
+arcs, clock to output among them, contain none and take the derate of the
+constraints under which the view is read, as the delays of any cell do. The
+``clk`` pin of each view carries the insertion delay to the registers as clock
+tree path arcs. The view writer leaves out path exceptions given with ``-to``,
+which in the block's constraints bound only paths between its two clocks.
+
+The pin list has these columns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - column
+     - contents
+   * - ``name``
+     - port name
+   * - ``direction``
+     - ``input``, ``output`` or ``inout``
+   * - ``edge``
+     - the die edge that the shape touches (``north``, ``south``, ``west`` or
+       ``east``), or ``inside`` for a shape that touches none, such as the
+       engine's supply straps
+   * - ``layer``
+     - routing layer of the shape
+   * - ``x_um``, ``y_um``
+     - lower left corner of the shape, from the level's southwest corner
+   * - ``width_um``, ``height_um``
+     - size of the shape
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make check-views`` (``REV=a`` or ``REV=b``) checks the hand-off views of
+both levels against the routed layout. It compares each abstract's outline and
+pins (name, direction, layer and rectangle) with the final DEF, and the
+block's supply pins with its M9 straps in the DEF's special wiring. It then
+times each level at SS and FF twice under its ``func`` constraints, once flat
+from the hand-off netlists and parasitics (the block with its engines) and
+once as a single instance of the timing view. In both sessions every port
+delay is taken from the clock edge at the port, since only the flat design has
+port registers, so the slacks of this comparison are not the level's own. For
+each port of the engine (``rec_*``, ``drn_*``, ``stat_*``) and of the block
+(``gl_*``, ``px_*``, the AHB-Lite ports and ``irq``) the check compares the
+worst setup and hold slack of an input and the late and early slack of an
+output. A difference in slack is therefore a difference in the view's setup or
+hold arc or in its clock-to-output delay. ``make check-views-negative`` shows
+the check failing on the block's abstract with the direction of ``gl_valid``
+turned, and on its slow view with every table value 10% larger.
+
+The tolerance is 3 ps. Both sessions read the same extraction, and no compared
+path of the block enters an engine, so neither the extraction nor the engine's
+views add to the difference. What remains is the view's own modelling: the
+linear interpolation in its slew and load tables, and the lumped capacitance
+that stands for each port's net, which changes the delay of the cell that
+drives the port. Each of these is about a picosecond.
+
+The results of ``make check-views`` at commit 6f44ea0, on the routed layouts
+of commit 78cb4aa, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 40 16
+
+   * - level
+     - abstract
+     - largest timing difference, view less flat
+     - result
+   * - engine, A
+     - 434 pins, 514 shapes
+     - -1.92 ps, ``drn_data[212]``, FF, late clock to output
+     - pass
+   * - engine, B
+     - 434 pins, 510 shapes
+     - -1.25 ps, ``drn_data[4]``, SS, late clock to output
+     - pass
+   * - block, A
+     - 590 pins, 687 shapes
+     - +5.96 ps, ``px_ready``, SS, setup; every other port within 1.91 ps
+     - fail
+   * - block, B
+     - 590 pins, 687 shapes
+     - -2.25 ps, ``px_data[21]``, FF, late clock to output
+     - pass
+
+In revision A the slow view gives ``px_ready`` a setup 6 ps shorter than flat
+timing. Timed in the session that wrote the view, the port's setup for a
+rising input is 5.3 ps longer than the view's table at the same slews, and its
+worst path passes a full adder from its ``CON`` output to its ``SN`` output.
+The setup for a falling input agrees with the table. A chip-level timing of
+revision A with the slow view should therefore add 6 ps to the setup that the
+view gives ``px_ready``.
+
+The check does not compare the TT views with flat timing, the GDS with the
+abstract, or the pin lists with the DEF.
 
 Pins
 ----

@@ -17,6 +17,18 @@ nets_over_engines
 
 puts "placement regions dropped: [drop_regions $block]"
 puts "ports given a buffer: [buffer_bare_ports $block $port_buffer {clk hclk}]"
+
+# Repair after the tree once moved a gate onto an input port's net beside its
+# buffer, so the port nets are held as they are from here on.
+set port_nets 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$bterm getName] ni {clk hclk}} {
+    $net setDoNotTouch 1
+    incr port_nets
+  }
+}
+puts "port nets held: $port_nets"
 global_connect
 detailed_placement
 

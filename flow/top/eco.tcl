@@ -24,14 +24,16 @@ foreach corner $timing_corners {
 puts "eco: before, worst setup slack [format %.1f [worst_slack -max]] ps, worst hold slack [format %.1f [worst_slack -min]] ps"
 
 # Slew and hold repair on the routed design. Only the new and resized cells
-# move, and the nets on their pins are routed anew.
+# move, and the nets on their pins are routed anew. Sign-off read slews up to
+# 1.3% over the limit on pins that this repair had left under it, so slews
+# keep a 10% margin here.
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10
 repair_timing -hold -hold_margin $top_hold_margin
 
 set touched {}

@@ -20,10 +20,11 @@ all: synth layout
 SUMS := build/sums
 sums = $(patsubst %,$(SUMS)/%.md5,$(1))
 
+# The temporary file carries the shell's process id, since both revisions
+# are built at once and share the checksums.
 $(SUMS)/%.md5: %
 	@mkdir -p $(@D)
-	@md5sum $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; md5sum $< > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 synth-engine: $(ENGINE_BUILD)/synth.v
 synth-top: $(TOP_BUILD)/synth.v

@@ -6,11 +6,14 @@ module ICGx1_ASAP7_75t_L (
   output logic GCLK
 );
 
+  (* keep *) logic enable;
   logic enable_latched;
+
+  assign enable = ENA || SE;
 
   always_latch
     if (!CLK)
-      enable_latched <= ENA || SE;
+      enable_latched <= enable;
 
   assign GCLK = CLK && enable_latched;
 

@@ -3,13 +3,15 @@
 FORMAL := build/formal
 FORMAL_TABLE := checks/formal/mutations.tsv
 FORMAL_SOURCES := checks/formal/icg_model.sv checks/formal/macro_boxes.sv $(filter-out rtl/$(TOP).sv,$(RTL_FILES))
+FORMAL_SECONDS := 3600
 
 survivor_20_top := survivor_20_unit
 survivor_20_cut := eng_coverage eng_window eng_xbar eng_lane eng_drain
 survivor_20_assume :=
 survivor_91_top := survivor_91_unit
 survivor_91_cut := eng_inq eng_coverage eng_window eng_xbar eng_lane
-survivor_91_assume := checks/formal/drain_queue_limit.sv
+survivor_91_assume := checks/formal/drain_queue_limit.sv checks/formal/drain_queue_assumed.sv
+survivor_91_lemmas := checks/formal/drain_queue_limit.sv checks/formal/drain_queue_lemmas.sv
 
 formal_unit = $(shell awk -F'\t' '$$1 == "$(1)" { print $$2 }' $(FORMAL_TABLE))
 
@@ -21,39 +23,64 @@ FORMAL_TABLE=$(FORMAL_TABLE) FORMAL_NAME=$(1) FORMAL_MUTANT=$(FORMAL)/$(1)/mutan
 	    || { echo "FAIL mutant $(1): the edited copy is not the report's change"; false; }
 endef
 
-# Build the mutated copy, the miter of the unit and prove it without bound.
-# The proof's own status, not its exit code, is the verdict.
-# $(call formal_run,mutation,unit)
-define formal_run
+# Build the proof and run it without bound: signal correspondence merges the
+# registers that both sides share, then property-directed reachability
+# (PDR) proves the rest or finds a counterexample.
+# $(call formal_proof,folder,mode,unit,guarantees,mutant folder)
+define formal_proof
+FORMAL_MODE=$(2) FORMAL_TOP=$($(3)_top) FORMAL_CUT="$($(3)_cut)" FORMAL_ASSUME="$(4)" FORMAL_MUTANT=$(5) \
+	    FORMAL_FILES="$(FORMAL_SOURCES) checks/formal/$(3)_unit.sv" FORMAL_OUTPUT=$(1)/proof \
+	    yosys -q -l $(1)/proof_build.log -c checks/formal/proof.tcl > /dev/null \
+	&& { timeout $(FORMAL_SECONDS) yosys-abc -c "read_aiger $(1)/proof.aig; fold; strash; scorr; dc2; scorr; print_stats; pdr" \
+	    > $(1)/proof.log 2>&1 || true; } \
+	&& tail -3 $(1)/proof.log
+endef
+
+# Only the prover's own words count: a proof, or a counterexample.
+formal_verdict = $$(if grep -q "^Property proved" $(1)/proof.log; then echo PROVED; \
+	elif grep -q "was asserted in frame" $(1)/proof.log; then echo COUNTEREXAMPLE; else echo UNDECIDED; fi)
+
+# $(call formal_mutant,mutation)
+define formal_mutant
 rm -rf $(FORMAL)/$(1) && mkdir -p $(FORMAL)/$(1) \
 	&& python3 -B checks/formal/mutate.py --table $(FORMAL_TABLE) --name $(1) --output $(FORMAL)/$(1)/mutant \
 	&& $(call formal_same_change,$(1)) \
-	&& FORMAL_TOP=$($(2)_top) FORMAL_CUT="$($(2)_cut)" FORMAL_ASSUME="$($(2)_assume)" FORMAL_MUTANT=$(FORMAL)/$(1)/mutant \
-	    FORMAL_FILES="$(FORMAL_SOURCES) checks/formal/$(2)_unit.sv" FORMAL_OUTPUT=$(FORMAL)/$(1)/miter.il \
-	    yosys -q -l $(FORMAL)/$(1)/miter.log -c checks/formal/miter.tcl > /dev/null \
-	&& cp checks/formal/prove.sby $(FORMAL)/$(1)/ \
-	&& { (cd $(FORMAL)/$(1) && sby -f prove.sby > sby.log 2>&1) || true; } \
-	&& tail -4 $(FORMAL)/$(1)/sby.log
+	&& $(call formal_proof,$(FORMAL)/$(1),equivalence,$(call formal_unit,$(1)),$($(call formal_unit,$(1))_assume),$(FORMAL)/$(1)/mutant)
 endef
 
-formal_status = $$(cut -d' ' -f1 $(FORMAL)/$(1)/prove/status 2>/dev/null || echo MISSING)
-
 prove-mutant-%:
-	$(call formal_run,$*,$(call formal_unit,$*))
-	@status=$(call formal_status,$*); test "$$status" = PASS \
-	    || { echo "FAIL mutant $*: proof ended $$status"; false; }
+	$(call formal_mutant,$*)
+	@verdict=$(call formal_verdict,$(FORMAL)/$*); test "$$verdict" = PROVED \
+	    || { echo "FAIL mutant $*: $$verdict"; false; }
 	@echo "PASS mutant $*: equivalent at the ports of $(call formal_unit,$*)_unit"
 
 refute-mutant-%:
-	$(call formal_run,$*,$(call formal_unit,$*))
-	@status=$(call formal_status,$*); test "$$status" = FAIL \
-	    || { echo "FAIL mutant $*: expected a counterexample, proof ended $$status"; false; }
+	$(call formal_mutant,$*)
+	@verdict=$(call formal_verdict,$(FORMAL)/$*); test "$$verdict" = COUNTEREXAMPLE \
+	    || { echo "FAIL mutant $*: $$verdict where a counterexample was due"; false; }
 	@echo "PASS mutant $*: counterexample at the ports of $(call formal_unit,$*)_unit"
 
-prove-survivors: prove-mutant-20 prove-mutant-91
+# the drain's guarantees and counter relations, on the original engine
+prove-lemmas-91:
+	rm -rf $(FORMAL)/lemmas-91 && mkdir -p $(FORMAL)/lemmas-91
+	$(call formal_proof,$(FORMAL)/lemmas-91,lemmas,survivor_91,$(survivor_91_lemmas),)
+	@verdict=$(call formal_verdict,$(FORMAL)/lemmas-91); test "$$verdict" = PROVED \
+	    || { echo "FAIL lemmas 91: $$verdict"; false; }
+	@echo "PASS lemmas 91: the drain's counters hold their relations under its guarantees"
+
+prove-survivors: prove-lemmas-91 prove-mutant-20 prove-mutant-91
 
 # neighbouring changes that a port sees, so each harness must find a counterexample
-prove-survivors-negative: refute-mutant-20-reset-middle refute-mutant-91-entry-0 same-change-negative
+prove-survivors-negative: refute-mutant-20-reset-middle refute-mutant-91-entry-0 lemmas-negative same-change-negative
+
+# a drain that keeps a drained tile in its rendered count
+lemmas-negative:
+	rm -rf $(FORMAL)/lemmas-broken && mkdir -p $(FORMAL)/lemmas-broken
+	python3 -B checks/formal/mutate.py --table $(FORMAL_TABLE) --name 91-rendered-kept --output $(FORMAL)/lemmas-broken/mutant
+	$(call formal_proof,$(FORMAL)/lemmas-broken,lemmas,survivor_91,$(survivor_91_lemmas),$(FORMAL)/lemmas-broken/mutant)
+	@verdict=$(call formal_verdict,$(FORMAL)/lemmas-broken); test "$$verdict" = COUNTEREXAMPLE \
+	    || { echo "FAIL lemmas negative: $$verdict where a counterexample was due"; false; }
+	@echo "PASS lemmas negative: counterexample on the broken drain"
 
 # an edit of the middle stage's reset against a change of the output stage's
 same-change-negative:
@@ -63,4 +90,4 @@ same-change-negative:
 	cat $(FORMAL)/20-wrong-line/verdict.log
 	grep -q "unproven .equiv cells" $(FORMAL)/20-wrong-line/same_change.log
 
-.PHONY: prove-survivors prove-survivors-negative same-change-negative
+.PHONY: prove-survivors prove-survivors-negative prove-lemmas-91 lemmas-negative same-change-negative

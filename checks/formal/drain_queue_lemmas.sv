@@ -1,4 +1,4 @@
-bind eng_drain drain_queue_limit #(.LANES(LANES), .LEMMAS_ASSUMED(1'b0)) u_queue_limit (
+bind eng_drain drain_queue_limit #(.LANES(LANES), .GUARANTEES_ASSUMED(1'b1), .LEMMAS_ASSUMED(1'b0)) u_queue_limit (
   .clk,
   .rst,
   .tile_end_valid,

@@ -1,5 +1,6 @@
 module drain_queue_limit #(
   parameter int LANES = 4,
+  parameter bit GUARANTEES_ASSUMED = 1'b1,
   parameter bit LEMMAS_ASSUMED = 1'b0
 ) (
   input logic                  clk,
@@ -24,13 +25,14 @@ module drain_queue_limit #(
 
   // The engine claims a half only after its drain, so a third tile never
   // arrives while two wait, unless the oldest leaves in that cycle.
-  always_comb
-    if (!rst && tile_end_valid)
-      assume (waiting != 2'd2 || clear_valid);
+  logic two_at_most;
+
+  assign two_at_most = rst || !tile_end_valid || waiting != 2'd2 || clear_valid;
 
   // A lane ends a tile at least fourteen cycles after the window took its end,
   // so a lane never reports an end that the drain has not queued.
   logic [LANES-1:0][1:0] owed;
+  logic [LANES-1:0] queued_first;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     always_ff @(posedge clk)
@@ -39,14 +41,11 @@ module drain_queue_limit #(
       else
         owed[lane] <= owed[lane] + 2'(tile_end_valid) - 2'(lane_tile_end[lane]);
 
-    always_comb
-      if (!rst && lane_tile_end[lane])
-        assume (owed[lane] != 2'd0);
+    assign queued_first[lane] = rst || !lane_tile_end[lane] || owed[lane] != 2'd0;
   end
 
-  // The drain's counters follow from these limits: every queued tile is owed by
-  // a lane, waits in its pending count or is rendered. They are proved on the
-  // drain alone and then taken as given in the equivalence proof.
+  // Every queued tile is owed by a lane, waits in its pending count or is
+  // rendered, and an active drain has a rendered tile.
   logic [LANES-1:0] balanced;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : sums
@@ -57,12 +56,40 @@ module drain_queue_limit #(
 
   assign lemmas = waiting == queue_count && queue_count <= 2'd2 && &balanced && (!active || rendered_count != 2'd0);
 
-  if (LEMMAS_ASSUMED) begin : assumed
+  if (GUARANTEES_ASSUMED) begin : guarantees_assumed
+    always_comb begin
+      assume (two_at_most);
+      assume (&queued_first);
+    end
+  end
+
+  if (LEMMAS_ASSUMED) begin : lemmas_assumed
     always_comb
       assume (lemmas);
-  end else begin : proved
+  end else if (GUARANTEES_ASSUMED) begin : lemmas_proved
     always_comb
       assert (lemmas);
+  end
+
+  // In simulation every relation is checked at the clock, from the first
+  // reset on, because until then rst and every register hold power-up values.
+  if (!GUARANTEES_ASSUMED) begin : checked
+    logic reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        reset_seen <= 1'b1;
+      if (reset_seen && !rst) begin
+        assert (two_at_most)
+          else $error("drain guarantee: a third tile reached the drain");
+        assert (&queued_first)
+          else $error("drain guarantee: a lane ended a tile that the drain had not queued");
+        assert (lemmas)
+          else $error("drain guarantee: the drain's counters lost their relation");
+      end
+    end
   end
 
 endmodule

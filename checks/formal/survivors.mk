@@ -70,8 +70,34 @@ prove-lemmas-91:
 
 prove-survivors: prove-lemmas-91 prove-mutant-20 prove-mutant-91
 
+# The drain's guarantees are assumed in the proofs. Every bench run checks
+# them, and the counter relations, in all four engines of the design.
+FORMAL_BENCH_TESTS := $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+FORMAL_CHECKED := checks/formal/drain_queue_limit.sv checks/formal/drain_queue_checked.sv
+
+# $(call guarantee_run,folder,rtl files,test)
+define guarantee_run
+mkdir -p $(1) && { $(call simulate_rtl,scrubbird_rast_tb,$(wildcard tb/macros/*.v) $(2) $(FORMAL_CHECKED) $(CHECK_BENCH_FILES),\
+    +test=$(3)) > $(1)/$(3).log 2>&1; status=$$?; \
+    if [ $$status = 0 ] && grep -qx "BENCH PASS" $(1)/$(3).log && ! grep -q "drain guarantee" $(1)/$(3).log; \
+    then echo "PASS guarantees $(3)"; else echo "FAIL guarantees $(3): $$(grep -m1 'drain guarantee' $(1)/$(3).log || tail -1 $(1)/$(3).log)"; false; fi; }
+endef
+
+check-drain-guarantees:
+	status=0; for test in $(FORMAL_BENCH_TESTS); do \
+	    $(call guarantee_run,$(FORMAL)/guarantees,$(RTL_FILES),$$test) || status=1; \
+	done; exit $$status
+
 # neighbouring changes that a port sees, so each harness must find a counterexample
-prove-survivors-negative: refute-mutant-20-reset-middle refute-mutant-91-entry-0 lemmas-negative same-change-negative
+prove-survivors-negative: refute-mutant-20-reset-middle refute-mutant-91-entry-0 lemmas-negative same-change-negative \
+	check-drain-guarantees-negative
+
+# the bench on a drain that keeps a drained tile in its rendered count
+check-drain-guarantees-negative:
+	rm -rf $(FORMAL)/guarantees-broken && mkdir -p $(FORMAL)/guarantees-broken
+	python3 -B checks/formal/mutate.py --table $(FORMAL_TABLE) --name 91-rendered-kept --output $(FORMAL)/guarantees-broken/mutant
+	! ( $(call guarantee_run,$(FORMAL)/guarantees-broken,$(patsubst rtl/eng_drain.sv,$(FORMAL)/guarantees-broken/mutant/eng_drain.sv,$(RTL_FILES)),split) )
+	grep -q "drain guarantee: the drain's counters lost their relation" $(FORMAL)/guarantees-broken/split.log
 
 # a drain that keeps a drained tile in its rendered count
 lemmas-negative:
@@ -90,4 +116,4 @@ same-change-negative:
 	cat $(FORMAL)/20-wrong-line/verdict.log
 	grep -q "unproven .equiv cells" $(FORMAL)/20-wrong-line/same_change.log
 
-.PHONY: prove-survivors prove-survivors-negative prove-lemmas-91 lemmas-negative same-change-negative
+.PHONY: prove-survivors prove-survivors-negative check-drain-guarantees check-drain-guarantees-negative prove-lemmas-91 lemmas-negative same-change-negative

@@ -1,4 +1,4 @@
-// the lanes that hold these macros are cut from both units, so only their ports matter
+// the units cut out the logic that holds these macros, so only their ports matter
 (* blackbox *)
 module fakeregfile_64x64 (
   input  logic        rclk,
@@ -24,5 +24,27 @@ module fakeregfile_128x64 (
   input  logic [6:0]  waddr_in,
   input  logic [63:0] wdata_in,
   input  logic [63:0] wmask_in
+);
+endmodule
+
+(* blackbox *)
+module fakeram_256x128 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+endmodule
+
+(* blackbox *)
+module fakeram7_256x32 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [31:0] wd_in,
+  output logic [31:0] rd_out
 );
 endmodule

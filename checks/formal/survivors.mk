@@ -4,10 +4,13 @@ FORMAL := build/formal
 FORMAL_TABLE := checks/formal/mutations.tsv
 FORMAL_SOURCES := checks/formal/icg_model.sv checks/formal/macro_boxes.sv $(filter-out rtl/$(TOP).sv,$(RTL_FILES))
 FORMAL_SECONDS := 3600
+FORMAL_PROVER := fold; strash; scorr; dc2; scorr; print_stats; pdr
 
 survivor_20_top := survivor_20_unit
 survivor_20_cut := eng_coverage eng_window eng_xbar eng_lane eng_drain
 survivor_20_assume :=
+reset_stage_top := scrubbird_rast
+reset_stage_cut := rast_intake rast_parambuf rast_tilelist rast_dispatch rast_bcast rast_engine rast_pixwr rast_ahb sync_bit
 survivor_91_top := survivor_91_unit
 survivor_91_cut := eng_inq eng_coverage eng_window eng_xbar eng_lane
 survivor_91_assume := checks/formal/drain_queue_limit.sv checks/formal/drain_queue_assumed.sv
@@ -29,9 +32,9 @@ endef
 # $(call formal_proof,folder,mode,unit,guarantees,mutant folder)
 define formal_proof
 FORMAL_MODE=$(2) FORMAL_TOP=$($(3)_top) FORMAL_CUT="$($(3)_cut)" FORMAL_ASSUME="$(4)" FORMAL_MUTANT=$(5) \
-	    FORMAL_FILES="$(FORMAL_SOURCES) checks/formal/$(3)_unit.sv" FORMAL_OUTPUT=$(1)/proof \
+	    FORMAL_FILES="$(FORMAL_SOURCES) $(or $(wildcard checks/formal/$(3)_unit.sv),rtl/$(TOP).sv)" FORMAL_OUTPUT=$(1)/proof \
 	    yosys -q -l $(1)/proof_build.log -c checks/formal/proof.tcl > /dev/null \
-	&& { timeout $(FORMAL_SECONDS) yosys-abc -c "read_aiger $(1)/proof.aig; fold; strash; scorr; dc2; scorr; print_stats; pdr" \
+	&& { timeout $(FORMAL_SECONDS) yosys-abc -c "read_aiger $(1)/proof.aig; $(FORMAL_PROVER)" \
 	    > $(1)/proof.log 2>&1 || true; } \
 	&& tail -3 $(1)/proof.log
 endef
@@ -68,7 +71,19 @@ prove-lemmas-91:
 	    || { echo "FAIL lemmas 91: $$verdict"; false; }
 	@echo "PASS lemmas 91: the drain's counters hold their relations under its guarantees"
 
-prove-survivors: prove-lemmas-91 prove-mutant-20 prove-mutant-91
+# The unit of mutant 20 repeats the top level's reset stage. In the top
+# level itself, engine 2's reset agrees with the broadcast's from the first
+# edge on. Signal correspondence alone settles it, and PDR then has no
+# property left to report on, so PDR runs alone.
+prove-reset-stage: FORMAL_PROVER := fold; strash; pdr
+prove-reset-stage:
+	rm -rf $(FORMAL)/reset-stage && mkdir -p $(FORMAL)/reset-stage
+	$(call formal_proof,$(FORMAL)/reset-stage,lemmas,reset_stage,checks/formal/reset_stage.sv,)
+	@verdict=$(call formal_verdict,$(FORMAL)/reset-stage); test "$$verdict" = PROVED \
+	    || { echo "FAIL reset stage: $$verdict"; false; }
+	@echo "PASS reset stage: engine_rst_n is the inverse of bcast_rst after the first edge"
+
+prove-survivors: prove-reset-stage prove-lemmas-91 prove-mutant-20 prove-mutant-91
 
 # The drain's guarantees are assumed in the proofs. Every bench run checks
 # them, and the counter relations, in all four engines of the design.
@@ -89,8 +104,8 @@ check-drain-guarantees:
 	done; exit $$status
 
 # neighbouring changes that a port sees, so each harness must find a counterexample
-prove-survivors-negative: refute-mutant-20-reset-middle refute-mutant-91-entry-0 lemmas-negative same-change-negative \
-	check-drain-guarantees-negative
+prove-survivors-negative: refute-mutant-20-reset-middle refute-mutant-91-entry-0 reset-stage-negative lemmas-negative \
+	same-change-negative check-drain-guarantees-negative
 
 # the bench on a drain that keeps a drained tile in its rendered count
 check-drain-guarantees-negative:
@@ -98,6 +113,16 @@ check-drain-guarantees-negative:
 	python3 -B checks/formal/mutate.py --table $(FORMAL_TABLE) --name 91-rendered-kept --output $(FORMAL)/guarantees-broken/mutant
 	! ( $(call guarantee_run,$(FORMAL)/guarantees-broken,$(patsubst rtl/eng_drain.sv,$(FORMAL)/guarantees-broken/mutant/eng_drain.sv,$(RTL_FILES)),split) )
 	grep -q "drain guarantee: the drain's counters lost their relation" $(FORMAL)/guarantees-broken/split.log
+
+# a top level whose engines leave reset a stage before the broadcast
+reset-stage-negative: FORMAL_PROVER := fold; strash; pdr
+reset-stage-negative:
+	rm -rf $(FORMAL)/reset-stage-early && mkdir -p $(FORMAL)/reset-stage-early
+	python3 -B checks/formal/mutate.py --table $(FORMAL_TABLE) --name reset-stage-early --output $(FORMAL)/reset-stage-early/mutant
+	$(call formal_proof,$(FORMAL)/reset-stage-early,lemmas,reset_stage,checks/formal/reset_stage.sv,$(FORMAL)/reset-stage-early/mutant)
+	@verdict=$(call formal_verdict,$(FORMAL)/reset-stage-early); test "$$verdict" = COUNTEREXAMPLE \
+	    || { echo "FAIL reset stage negative: $$verdict where a counterexample was due"; false; }
+	@echo "PASS reset stage negative: counterexample on the early engine reset"
 
 # a drain that keeps a drained tile in its rendered count
 lemmas-negative:
@@ -116,4 +141,4 @@ same-change-negative:
 	cat $(FORMAL)/20-wrong-line/verdict.log
 	grep -q "unproven .equiv cells" $(FORMAL)/20-wrong-line/same_change.log
 
-.PHONY: prove-survivors prove-survivors-negative check-drain-guarantees check-drain-guarantees-negative prove-lemmas-91 lemmas-negative same-change-negative
+.PHONY: prove-survivors prove-reset-stage reset-stage-negative prove-survivors-negative check-drain-guarantees check-drain-guarantees-negative prove-lemmas-91 lemmas-negative same-change-negative

@@ -56,8 +56,9 @@ Mutant 20 is proved on ``survivor_20_unit``: the broadcast and engine 2,
 with the engine's coverage unit, window, crossbar, lanes and drain cut out.
 Two registers repeat the top level's reset stage, where ``bcast_rst`` and
 ``engine_rst_n`` are loaded from ``channel_rst`` in one process
-(``scrubbird_rast``, core reset tree). That relation is read from the RTL,
-not proved in the top level. The mutant raises engine 2's valid in
+(``scrubbird_rast``, core reset tree). ``make prove-reset-stage`` proves on
+the top level itself, with every submodule cut out, that ``engine_rst_n`` is
+the inverse of ``bcast_rst`` from the first edge on. The mutant raises engine 2's valid in
 the cycle after ``bcast_rst`` was high, and the engine's own ``rst``
 register is ``bcast_rst`` one cycle late, so the beat register is still held
 clear. The record registers behind the link gate do load another record, but
@@ -115,33 +116,40 @@ Results
      - result
      - latches after merging
      - prover time
+   * - ``prove-reset-stage``
+     - proved
+     - (PDR alone)
+     - 0.03 s
    * - ``prove-lemmas-91``
      - proved
      - 41
-     - 21.4 s
+     - 20.9 s
    * - ``prove-mutant-20``
      - proved
      - 2,328
-     - 37.3 s
+     - 42.5 s
    * - ``prove-mutant-91``
      - proved
      - 47
-     - 110.7 s
+     - 121.5 s
 
-``make -j2 prove-survivors`` took 2 minutes 30 seconds at 2c2efd1. The tail of
-the proof of mutant 91::
+``make -j2 prove-survivors`` took 2 minutes 41 seconds at 55926ce, and ``make check-drain-guarantees`` passed all 12 bench
+runs in 16 s. The tail of the proof of mutant 91::
 
     build/formal/91/proof         : i/o = 3862/    3  lat =   47  and =    348  lev = 14
     Invariant F[64] : 551 clauses with 0 flops (out of 47) (cex = 0, ave = 40.89)
     Verification of invariant with 551 clauses was successful.  Time =     0.02 sec
-    Property proved.  Time =   110.65 sec
+    Property proved.  Time =   121.47 sec
     PASS mutant 91: equivalent at the ports of survivor_91_unit
+
+PDR's time varies from run to run. The same proof took 110.7 s in the run
+before, and 5 s with an earlier form of the drain's checker.
 
 Negative runs
 -------------
 
 ``make -j2 prove-survivors-negative`` runs the same harnesses on changes that
-the ports must see, and passes only when each one fails (26 s):
+the ports must see, and passes only when each one fails (29 s):
 
 .. list-table::
    :header-rows: 1
@@ -152,6 +160,9 @@ the ports must see, and passes only when each one fails (26 s):
    * - ``refute-mutant-20-reset-middle``
      - reset value of the middle stage's valid for engine 2 set (line 30)
      - counterexample in frame 3
+   * - ``reset-stage-negative``
+     - top level whose engines take ``core_rst``, a stage early (line 71)
+     - counterexample in frame 1
    * - ``refute-mutant-91-entry-0``
      - the same stuck select on ``queue_y[0][1]``, the tile being drained
      - counterexample in frame 8

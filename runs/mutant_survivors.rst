@@ -42,8 +42,9 @@ Harness
 
 ``checks/formal/proof.tcl`` elaborates the unit twice, from the frozen RTL
 and with the edited copy, and builds a miter of the two. The submodules named
-for the unit are cut out: their pins become ports of the unit, so the miter
-compares everything they receive and feeds both sides the same outputs.
+for the unit are cut out and their pins become ports of the unit, so the
+miter compares everything they receive and feeds both sides the same
+outputs.
 Registers behind a clock gate take the gate's enable as a load enable on
 ``clk``, which is what the latched gate does, so the proof runs on one clock.
 Both sides start from the same all-zero state, as in the sign-off's own
@@ -52,26 +53,27 @@ correspondence) and proves the rest with PDR. Only its ``Property proved``
 passes. A counterexample, a time-out after an hour or any other end fails.
 The proofs are complete, not bounded.
 
-Mutant 20 is proved on ``survivor_20_unit``: the broadcast and engine 2,
-with the engine's coverage unit, window, crossbar, lanes and drain cut out.
-Two registers repeat the top level's reset stage, where ``bcast_rst`` and
-``engine_rst_n`` are loaded from ``channel_rst`` in one process
-(``scrubbird_rast``, core reset tree). ``make prove-reset-stage`` proves on
-the top level itself, with every submodule cut out, that ``engine_rst_n`` is
-the inverse of ``bcast_rst`` from the first edge on. The mutant raises engine 2's valid in
-the cycle after ``bcast_rst`` was high, and the engine's own ``rst``
-register is ``bcast_rst`` one cycle late, so the beat register is still held
-clear. The record registers behind the link gate do load another record, but
-the record queue takes a beat only with its valid.
+Mutant 20 is proved on ``survivor_20_unit``, which holds the broadcast and
+engine 2, with the engine's coverage unit, window, crossbar, lanes and drain
+cut out. Two registers repeat the top level's reset stage, where
+``bcast_rst`` and ``engine_rst_n`` are loaded from ``channel_rst`` in one
+process (``scrubbird_rast``, core reset tree). ``make prove-reset-stage``
+proves on the top level itself, with every submodule cut out, that
+``engine_rst_n`` is the inverse of ``bcast_rst`` from the first edge on. The
+mutant raises engine 2's valid in the cycle after ``bcast_rst`` was high, and
+the engine's own ``rst`` register is ``bcast_rst`` one cycle late, so the
+beat register is still held clear. The record registers behind the link gate
+do load another record, but the record queue takes a beat only with its
+valid.
 
-Mutant 91 is proved on ``survivor_91_unit``: one engine, with its record
-queue, coverage unit, window, crossbar and lanes cut out. At the drain's own
-ports the mutant shows on ``drn_addr`` while the drain is idle, but the
-engine's output register loads ``drn_addr`` only with a beat. The bit is rewritten
-only by a push into entry 0, when entry 1 holds no tile, and a later push
-into entry 1 rewrites it whole. If a drained tile first shifts it into
-entry 0, no tile waits, and nothing is sent from entry 0 before the next push
-overwrites it.
+Mutant 91 is proved on ``survivor_91_unit``, which holds one engine with its
+record queue, coverage unit, window, crossbar and lanes cut out. At the
+drain's own ports the mutant shows on ``drn_addr`` while the drain is idle,
+but the engine's output register loads ``drn_addr`` only with a beat. The bit
+is rewritten only by a push into entry 0, when entry 1 holds no tile, and a
+later push into entry 1 rewrites it whole. If a drained tile first shifts it
+into entry 0, no tile waits, and nothing is sent from entry 0 before the next
+push overwrites it.
 
 Assumptions
 -----------
@@ -86,12 +88,12 @@ drain of the original side only:
    * - guarantee
      - why the engine keeps it
      - evidence
-   * - at most two tiles wait: a tile end reaches the drain only while
-       fewer than two wait, or as the oldest leaves
+   * - at most two tiles wait (a tile end reaches the drain only while
+       fewer than two wait, or as the oldest leaves)
      - the engine claims a half only after its drain, and ``eng_drain``
        asserts it
-     - ``make check-drain-guarantees``: holds in all 12 bench runs, in all
-       four engines
+     - holds in all 12 bench runs, in all four engines (``make
+       check-drain-guarantees``)
    * - a lane ends only a tile that the drain has queued
      - a lane's end comes out of its stage 14, fed from a window slot that
        holds the end item only after the window took it
@@ -133,8 +135,9 @@ Results
      - 47
      - 121.5 s
 
-``make -j2 prove-survivors`` took 2 minutes 41 seconds at 55926ce, and ``make check-drain-guarantees`` passed all 12 bench
-runs in 16 s. The tail of the proof of mutant 91::
+``make -j2 prove-survivors`` took 2 minutes 41 seconds at 55926ce, and
+``make check-drain-guarantees`` passed all 12 bench runs in 16 s. The tail of
+the proof of mutant 91::
 
     build/formal/91/proof         : i/o = 3862/    3  lat =   47  and =    348  lev = 14
     Invariant F[64] : 551 clauses with 0 flops (out of 47) (cex = 0, ave = 40.89)
@@ -143,7 +146,9 @@ runs in 16 s. The tail of the proof of mutant 91::
     PASS mutant 91: equivalent at the ports of survivor_91_unit
 
 PDR's time varies from run to run. The same proof took 110.7 s in the run
-before, and 5 s with an earlier form of the drain's checker.
+before, and 5 s with an earlier form of the drain's checker. A fresh clone of
+e975656 gave the same verdicts in 2 minutes 25 seconds (106.4 s for mutant
+91), and the negative target passed there too.
 
 Negative runs
 -------------

@@ -177,4 +177,5 @@ check-channels-negative:
 .PHONY: check-own check-own-negative check-scan check-scan-negative check-xstate check-xstate-negative check-vt \
 	check-vt-negative check-clock check-clock-negative check-flat check-flat-negative check-channels \
 	check-channels-negative
+
 include checks/formal/survivors.mk

@@ -279,3 +279,5 @@ check-views-negative:
 	grep -q "^FAIL views timing: [0-9]* of the port checks differ" $(VIEWS_BAD)/timing.log
 
 .PHONY: check-views check-views-negative
+
+include checks/formal/survivors.mk

@@ -24,16 +24,18 @@ foreach corner $timing_corners {
 puts "eco: before, worst setup slack [format %.1f [worst_slack -max]] ps, worst hold slack [format %.1f [worst_slack -min]] ps"
 
 # Slew and hold repair on the routed design. Only the new and resized cells
-# move, and the nets on their pins are routed anew. Sign-off read slews up to
-# 1.3% over the limit on pins that this repair had left under it, so slews
-# keep a 10% margin here.
+# move, and the nets on their pins are routed anew.
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10
+# Under the case analysis of scan_en the scan-enable tree is constant and
+# shows no slew, so its nets are repaired with it lifted.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $top_hold_margin
 
 set touched {}

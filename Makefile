@@ -78,10 +78,21 @@ signoff-revision:
 	    || { echo "check-own-$(REV): FAIL" >> build/verdicts/summary; status=1; }; \
 	exit $$status
 
+# Proofs that a mutant changes no port, outside CI. Each proof has a negative
+# task that must fail.
+PROOFS := lane_far_term
+
+prove: $(PROOFS:%=prove-%)
+
+prove-%:
+	mkdir -p build/formal
+	cd formal && sby -f -d ../build/formal/$*-proof $*.sby proof
+	cd formal && sby -f -d ../build/formal/$*-negative $*.sby negative
+
 clean:
 	rm -rf $(ENGINE_BUILD) $(TOP_BUILD) build/handoff
 
-.PHONY: all synth synth-engine synth-top check check-mutants early signoff signoff-a signoff-b signoff-revision clean
+.PHONY: all synth synth-engine synth-top check check-mutants prove early signoff signoff-a signoff-b signoff-revision clean
 
 include tools/tools.mk
 include flow/flow.mk

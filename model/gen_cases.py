@@ -648,6 +648,64 @@ def case_reopen():
     return stream.beats
 
 
+def lane_of(pixel):
+    x = pixel % TILE
+    y = pixel // TILE
+    return (x + 2 * (y % 2)) % 4
+
+
+# a Gaussian that blends the one pixel given and no other
+def pixel_splat(rng, column, row, pixel, opacity):
+    while True:
+        x = column * TILE + pixel % TILE + rng.uniform(-0.1, 0.1)
+        y = row * TILE + pixel // TILE + rng.uniform(-0.1, 0.1)
+        color = tuple(rng.randrange(256) for _ in range(3))
+        splat = Splat(x, y, (20.0, 0.0, 20.0), 2, opacity, color)
+        if blended_pixels(decoded(splat), column, row) == {pixel}:
+            return splat
+
+
+# Every group starts with a broad Gaussian that keeps each lane busy for a
+# whole pass over its pixels, so the window fills behind it. Three Gaussians
+# of one pixel outside lane 0 follow and then one of a pixel in lane 0, so
+# lane 0 leaves the broad one past three entries that hold nothing for it and
+# must stop at the fourth. Groups of five put the broad one at both parities
+# of the window's head.
+def case_skips():
+    rng = random.Random(17)
+    stream = Stream()
+    batch = stream.batch()
+    row = 11
+    for column in range(4):
+        entries = []
+        for _ in range(8):
+            entries.append(batch.add(covering_splat(rng, column, row, rng.randrange(8, 16))))
+            others = rng.sample([pixel for pixel in range(TILE * TILE) if lane_of(pixel) != 0], 3)
+            for pixel in others:
+                entries.append(batch.add(pixel_splat(rng, column, row, pixel, rng.randrange(120, 256))))
+            pixel = rng.choice([pixel for pixel in range(TILE * TILE) if lane_of(pixel) == 0])
+            entries.append(batch.add(pixel_splat(rng, column, row, pixel, 255)))
+        batch.part(column, row, entries)
+    batch.close()
+    return stream.beats
+
+
+# Tiles of two small Gaussians render faster than the pixel port drains them,
+# so every engine's drain holds a second tile while it sends the first. The
+# columns and rows step by odd amounts over the whole display, so a tile and
+# the one queued behind it differ in most coordinate bits.
+def case_queued():
+    rng = random.Random(18)
+    stream = Stream()
+    batch = stream.batch()
+    for number in range(40):
+        column = (number * 37 + 5) % 128
+        row = (number * 53 + 3) % 128
+        batch.part(column, row, tile_entries(rng, batch, column, row, 2, 2.0))
+    batch.close()
+    return stream.beats
+
+
 def check_loop(result):
     for tile, job in zip(result.tiles, result.jobs):
         last = job.gaussians[-1]
@@ -706,6 +764,18 @@ def check_reopen(result):
         assert tile.pixels() != last_part.pixels(), "a reopened tile's first part changes no pixel"
 
 
+def check_skips(result):
+    for tile, job in zip(result.tiles, result.jobs):
+        assert tile.cutoffs == 0, "skips tile reaches the cutoff"
+        for number, gaussian in enumerate(job.gaussians):
+            if number % 5 == 0:
+                continue
+            pixels = blended_pixels(gaussian, tile.column, tile.row)
+            lanes = {lane_of(pixel) for pixel in pixels}
+            wanted = {0} if number % 5 == 4 else {1, 2, 3}
+            assert len(pixels) == 1 and lanes <= wanted, "skips Gaussian on the wrong lane"
+
+
 def visible(tile):
     return {pixel for pixel, value in enumerate(tile.pixels()) if any(value)}
 
@@ -747,6 +817,8 @@ CASE_BUILDERS = [
     ("tile_limit", case_tile_limit, None, rast_model.TILE_LIMIT),
     ("close_out", case_close_out, None, rast_model.LIST_OVERFLOW),
     ("reopen", case_reopen, check_reopen, 0),
+    ("skips", case_skips, check_skips, 0),
+    ("queued", case_queued, None, 0),
 ]
 
 

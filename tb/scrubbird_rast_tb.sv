@@ -763,6 +763,8 @@ module scrubbird_rast_tb;
       "loop": begin
         run_plain("loop", 100, 0);
         run_next("stacks");
+        run_next("skips");
+        run_next("queued");
       end
       "cutoff": begin
         run_plain("cutoff", 100, 0);

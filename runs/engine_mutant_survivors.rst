@@ -163,3 +163,32 @@ bench,coverage`` and the same on ``signoff/scrubbird_rast.toml``:
 In the sign-off's bench the ``loop`` run took 0.74 s of CPU at 65006b6 and
 0.87 s with the two cases. The engine's eleven runs took 7.1 s of wall time
 together, against the limit of 40 s.
+
+The engine's mutant check, ``signoff run signoff/rast_engine.toml --only
+mutants``, on this change draws the same mutants and catches 5 and 104 in
+the ``loop`` run. Mutant 0 still counts as a survivor there, since the
+check's own proof did not decide it within its time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant check
+     - before (65006b6)
+     - after
+   * - all modules
+     - 26 of 30 (86.7%)
+     - 27 of 30 (90%)
+   * - control logic
+     - 17 of 20 (85%)
+     - 18 of 20 (90%)
+   * - survivors
+     - 0, 5, 16, 29, 91, 95, 104
+     - 0, 16, 29, 91, 95
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 462 s
+   5,all,caught,test=loop,"rtl/eng_xbar.sv:72: bit 0 of 'pointer + 3'd4' inverted, ...
+   104,control,caught,test=loop,"rtl/eng_drain.sv:139: bit 1 of 'queue_x[push_index[0]] <= tile_end_x' inverted as the cond...
+
+The top level's mutant check was not run on this change.

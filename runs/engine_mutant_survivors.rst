@@ -166,8 +166,8 @@ together, against the limit of 40 s.
 
 The engine's mutant check, ``signoff run signoff/rast_engine.toml --only
 mutants``, on this change draws the same mutants and catches 5 and 104 in
-the ``loop`` run. Mutant 0 still counts as a survivor there, since the
-check's own proof did not decide it within its time.
+the ``loop`` run. Mutant 0 still counts as a survivor there, because the
+check's own proof did not show it equivalent.
 
 .. list-table::
    :header-rows: 1

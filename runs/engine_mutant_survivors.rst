@@ -75,8 +75,10 @@ and must fail, and does.
 Timing-only survivors
 ---------------------
 
-Mutants 16, 29, 91 and 95 change no pixel, address or count, only when
-things happen, and no bench case can tell them apart by value.
+By the reasoning below, mutants 16, 29, 91 and 95 change when things happen
+but no pixel, address or count, so no bench case can tell them apart by
+value. The reasoning was read from the RTL and is not backed by a run
+beyond the bench runs listed under Runs.
 
 - 16 holds a root digit at 1 after it is chosen, so the root only grows and
   the row only widens. The extra pixels lie where alpha is below the floor,

@@ -83,7 +83,17 @@ prove-reset-stage:
 	    || { echo "FAIL reset stage: $$verdict"; false; }
 	@echo "PASS reset stage: engine_rst_n is the inverse of bcast_rst after the first edge"
 
-prove-survivors: prove-reset-stage prove-lemmas-91 prove-mutant-20 prove-mutant-91
+prove-survivors: prove-reset-stage prove-lemmas-91 prove-mutant-20 prove-mutant-91 prove-engine-mutant-0
+
+# mutant 0 of the engine's draw: the lane's horizontal term saturating at
+# 15871 in place of 16383 changes no accumulator write
+prove-engine-mutant-0:
+	mkdir -p $(FORMAL)
+	cd checks/formal && sby -f -d $(abspath $(FORMAL))/lane-far-term lane_far_term.sby proof
+
+engine-mutant-0-negative:
+	mkdir -p $(FORMAL)
+	cd checks/formal && sby -f -d $(abspath $(FORMAL))/lane-far-term-negative lane_far_term.sby negative
 
 # The drain's guarantees are assumed in the proofs. Every bench run checks
 # them, and the counter relations, in all four engines of the design.
@@ -105,7 +115,7 @@ check-drain-guarantees:
 
 # neighbouring changes that a port sees, so each harness must find a counterexample
 prove-survivors-negative: refute-mutant-20-reset-middle refute-mutant-91-entry-0 reset-stage-negative lemmas-negative \
-	same-change-negative check-drain-guarantees-negative
+	same-change-negative check-drain-guarantees-negative engine-mutant-0-negative
 
 # the bench on a drain that keeps a drained tile in its rendered count
 check-drain-guarantees-negative:
@@ -141,4 +151,4 @@ same-change-negative:
 	cat $(FORMAL)/20-wrong-line/verdict.log
 	grep -q "unproven .equiv cells" $(FORMAL)/20-wrong-line/same_change.log
 
-.PHONY: prove-survivors prove-reset-stage reset-stage-negative prove-survivors-negative check-drain-guarantees check-drain-guarantees-negative prove-lemmas-91 lemmas-negative same-change-negative
+.PHONY: prove-survivors prove-engine-mutant-0 engine-mutant-0-negative prove-reset-stage reset-stage-negative prove-survivors-negative check-drain-guarantees check-drain-guarantees-negative prove-lemmas-91 lemmas-negative same-change-negative

@@ -137,8 +137,8 @@ linear interpolation in its slew and load tables, and the lumped capacitance
 that stands for each port's net, which changes the delay of the cell that
 drives the port. Each of these is about a picosecond.
 
-The results of ``make check-views`` at commit 6f44ea0, on the routed layouts
-of commit 78cb4aa, are:
+The results of ``make check-views`` on the layouts of the closure run (run
+record "Closure: one clean sign-off run of every level") are:
 
 .. list-table::
    :header-rows: 1
@@ -158,20 +158,21 @@ of commit 78cb4aa, are:
      - pass
    * - block, A
      - 590 pins, 687 shapes
-     - +5.96 ps, ``px_ready``, SS, setup; every other port within 1.91 ps
-     - fail
+     - +2.80 ps, ``px_ready``, SS, setup
+     - pass
    * - block, B
      - 590 pins, 687 shapes
-     - -2.25 ps, ``px_data[21]``, FF, late clock to output
+     - -2.08 ps, ``px_data[57]``, FF, late clock to output
      - pass
 
-In revision A the slow view gives ``px_ready`` a setup 6 ps shorter than flat
-timing. Timed in the session that wrote the view, the port's setup for a
-rising input is 5.3 ps longer than the view's table at the same slews, and its
-worst path passes a full adder from its ``CON`` output to its ``SN`` output.
-The setup for a falling input agrees with the table. A chip-level timing of
-revision A with the slow view should therefore add 6 ps to the setup that the
-view gives ``px_ready``.
+The largest difference in revision A comes from the view writer's table for
+``px_ready``'s setup, whose worst path passes a full adder from its ``CON``
+output to its ``SN`` output. Timed in the session that wrote the view, the
+setup for a rising input was longer than the table at the same slews, while
+the setup for a falling input agreed with it. On an earlier layout of
+revision A (routed at 78cb4aa) the difference was +5.96 ps and the check
+failed. A chip-level timing with the slow view should allow a few
+picoseconds more setup at ``px_ready`` than the view gives.
 
 The check does not compare the TT views with flat timing, the GDS with the
 abstract, or the pin lists with the DEF.
@@ -285,9 +286,31 @@ edge. Its trunk runs east along the south strip, north up the vertical
 channel and east and west along the horizontal channel to the four engine
 clock pins, with equal branches to the four engines. Inside the block the
 insertion delay to any flip-flop is at most 600 ps and the skew at most
-100 ps, engine flip-flops included. To the spine the block is a clock sink,
-and the insertion delay that the block's timing views carry at ``clk`` is
-given in the README's targets.
+100 ps, engine flip-flops included. To the spine the block is a clock sink.
+Its timing views carry the insertion delay as clock tree path arcs at
+``clk``, over the tables' input slews and both edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - revision A, earliest and latest
+     - revision B, earliest and latest
+   * - SS
+     - 409 to 478 ps, 467 to 539 ps
+     - 394 to 461 ps, 453 to 525 ps
+   * - TT
+     - 325 to 380 ps, 370 to 427 ps
+     - 313 to 367 ps, 358 to 413 ps
+   * - FF
+     - 281 to 327 ps, 321 to 369 ps
+     - 271 to 314 ps, 310 to 358 ps
+
+These are the views of the closure run's layouts (run record "Closure: one
+clean sign-off run of every level"). The engine's registers are reached
+through the engine's own views, whose ``clk`` arcs give 189 to 239 ps at SS in
+revision A. Timed flat, the insertion to every flip-flop, engine flip-flops
+included, is given in the README's targets.
 
 ``hclk`` is the 400 MHz fabric clock, asynchronous to ``clk``. It enters with
 the AHB-Lite pins on the north edge and reaches only the AHB slave. Both

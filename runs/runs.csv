@@ -55,3 +55,15 @@ route-53,scrubbird_rast,a,synthesis at 5223b1f,final (extracted),68.2,0.0,9.4,0,
 route-54,scrubbird_rast,a,synthesis at 5223b1f (flow f972a6d),final (extracted),33.6,0.0,9.8,1 (1 track),0,103469,0.81,route_top_signoff.rst
 route-55,scrubbird_rast,b,synthesis at 5223b1f (flow f972a6d),final (extracted),73.2,0.0,9.6,1 (1 track),0,100416,0.83,route_top_signoff.rst
 route-56,scrubbird_rast,b,synthesis at 5223b1f (ECO with slew repair),final (extracted),73.4,0.0,9.6,1 (1 track),0,,,route_top_signoff.rst
+route-57,rast_engine,a,synthesis at 5223b1f (flow 4cfcad7),final (extracted),46.1,0.0,7.0,0,0,11958,0.54,closure_signoff.rst
+route-58,rast_engine,b,synthesis at 5223b1f (flow 4cfcad7),final (extracted),47.0,0.0,8.0,0,0,11962,0.56,closure_signoff.rst
+route-59,scrubbird_rast,a,synthesis at 5223b1f (flow 4cfcad7),final (extracted),75.8,0.0,9.0,0,0,103372,0.81,closure_signoff.rst
+route-60,scrubbird_rast,b,synthesis at 5223b1f (flow 4cfcad7),final (extracted),47.6,0.0,9.3,0,0,100352,0.83,closure_signoff.rst
+route-61,scrubbird_rast,a,synthesis at 5223b1f (port nets held; ECO slew margin),final (extracted),55.4,0.0,9.1,0,0,,,closure_signoff.rst
+route-62,scrubbird_rast,b,synthesis at 5223b1f (port nets held; ECO slew margin),final (extracted),43.9,0.0,9.6,0,0,,,closure_signoff.rst
+route-63,scrubbird_rast,a,synthesis at 5223b1f (ECO with scan_en's case lifted),final (extracted),56.0,0.0,9.1,0,0,103375,0.81,closure_signoff.rst
+route-64,scrubbird_rast,b,synthesis at 5223b1f (ECO with scan_en's case lifted),final (extracted),43.9,0.0,9.6,0,0,100353,0.83,closure_signoff.rst
+route-65,rast_engine,a,synthesis at 5223b1f (clean run at fccc85b),final (extracted),46.1,0.0,7.0,0,0,11958,0.54,closure_signoff.rst
+route-66,rast_engine,b,synthesis at 5223b1f (clean run at fccc85b),final (extracted),47.0,0.0,8.0,0,0,11962,0.56,closure_signoff.rst
+route-67,scrubbird_rast,a,synthesis at 5223b1f (clean run at fccc85b),final (extracted),56.0,0.0,9.1,0,0,103375,0.81,closure_signoff.rst
+route-68,scrubbird_rast,b,synthesis at 5223b1f (clean run at fccc85b),final (extracted),43.9,0.0,9.6,0,0,100353,0.83,closure_signoff.rst

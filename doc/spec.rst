@@ -667,7 +667,7 @@ whole block     about 122,000 cells,           about 289,000 cells,
                 38 macros                      22 macros
 ==============  =============================  ===============================
 
-The estimates are those of the requirements. The planned sizes are those of
+The estimates are those of the first plan. The planned sizes are those of
 the synthesis of the frozen RTL, which the sign-off runs of both levels record
 as 67,415 cells in the engine and 19,378 in the top level's own logic. The
 whole block holds four engines and the top level's own cells, and its 22

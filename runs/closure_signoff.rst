@@ -159,7 +159,37 @@ build stopped where both makes wrote the same checksum file through one
 temporary name; each now writes through a name of its own (b57531b). The
 sign-off command's option ``--release`` may not be combined with
 ``--record``: a release run compares its figures with the record, so it must
-follow a recording run. The release runs were not made in this session.
+follow a recording run. The first attempt, with both options, stopped at
+once on each level with ``SIGNOFF ERROR: CI and releases compare figures with
+the record; write it in a run of your own``, and the closure run was then
+started afresh from an empty ``build/``.
+
+Release runs
+------------
+
+After the closure run, ``signoff run signoff/rast_engine.toml -D rev=REV
+--release`` ran in the same checkout, one run at a time, with the recorded
+``runs/signoff.csv`` and an empty ``signoff/pending``, which is what e764f51
+holds of every file that the command reads. Each compares its figures with
+the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - time
+   * - ``rast_engine-a``
+     - SIGNOFF PASS, 29 passed, record 18 of 18 figures within 2%
+     - 33 minutes
+   * - ``rast_engine-b``
+     - SIGNOFF PASS, 29 passed, record 18 of 18 figures within 2%
+     - 29 minutes
+   * - ``scrubbird_rast-a``, ``scrubbird_rast-b``
+     - not run in this session
+     -
+
+Release 1.0 waits for the top level's two release runs.
 
 Equivalence of the revisions
 ----------------------------
@@ -199,6 +229,5 @@ placed layouts of both revisions.
 Not run
 -------
 
-The release runs (``signoff run --release``) were not made in this
-session; see the section on the build. The negative runs of the own checks
+The top level's release runs were not made in this session. The negative runs of the own checks
 were not repeated on these layouts.

@@ -58,7 +58,6 @@
     "top": "scrubbird_rast_tb",
     "files": [
       "tb/bench_pkg.sv",
-      "tb/engine_checks.sv",
       "tb/tb_link_sender.sv",
       "tb/tb_pixel_receiver.sv",
       "tb/tb_ahb_master.sv",

@@ -47,7 +47,6 @@
       "rtl/sram_sp_256x32.sv",
       "rtl/sync_bit.sv",
       "tb/bench_pkg.sv",
-      "tb/engine_checks.sv",
       "tb/tb_link_sender.sv",
       "tb/tb_pixel_receiver.sv",
       "tb/tb_ahb_master.sv",

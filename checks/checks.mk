@@ -31,9 +31,9 @@ CHECK_MACRO_LIBS := $(patsubst %,$(CHECK_LIB_DIR)/%.lib,$(CHECK_MACROS))
 CHECK_LEFS := $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef $(CHECK_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(patsubst %,$(CHECK_PLATFORM)/lef/%.lef,$(CHECK_MACROS))
 
-check-own: check-scan check-xstate check-vt check-clock check-flat check-channels
-check-own-negative: check-scan-negative check-xstate-negative check-vt-negative check-clock-negative \
-	check-flat-negative check-channels-negative
+check-own: check-scan check-xstate check-units check-vt check-clock check-flat check-channels
+check-own-negative: check-scan-negative check-xstate-negative check-units-negative check-vt-negative \
+	check-clock-negative check-flat-negative check-channels-negative
 
 # scan shift through every chain
 
@@ -91,6 +91,38 @@ check-xstate-negative:
 	! ( $(call bench_run,$(XSTATE_BAD),$(addprefix $(XSTATE_BAD)/,$(RTL_FILES)),fabric_reset) ) > $(XSTATE_BAD)/verdict.log
 	cat $(XSTATE_BAD)/verdict.log
 	grep -q "irq is unknown" $(XSTATE_BAD)/fabric_reset.log
+
+# The engine's unit checks are bound into its modules, which the sign-off's
+# bench may not reach, so they run here on every run of the bench.
+CHECK_UNIT_FILES := tb/engine_checks.sv
+CHECK_BENCH_TESTS := $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+# $(call units_run,folder,rtl files,test)
+define units_run
+mkdir -p $(1) && { $(call simulate_rtl,scrubbird_rast_tb,$(wildcard tb/macros/*.v) $(2) $(CHECK_BENCH_FILES) \
+    $(CHECK_UNIT_FILES),+test=$(3)) > $(1)/$(3).log 2>&1; status=$$?; \
+    sh checks/bench_verdict.sh "units $(3)" $(1)/$(3).log $$status; }
+endef
+
+check-units:
+	status=0; for test in $(CHECK_BENCH_TESTS); do \
+	    $(call units_run,$(CHECKS)/units,$(RTL_FILES),$$test) || status=1; done; exit $$status
+
+# copies of the RTL with one mutant each of the engine's draw, which only
+# these checks catch, with the run and the message that must show it
+UNITS_BAD := $(CHECKS)/units_negative
+UNITS_MUTANTS := 16:workload:square 29:workload:does.not.hold 91:random:lane.3.left 95:random:lane.3.left
+check-units-negative:
+	rm -rf $(UNITS_BAD)
+	status=0; for mutant in $(UNITS_MUTANTS); do \
+	    number=$${mutant%%:*}; rest=$${mutant#*:}; test=$${rest%%:*}; message=$${rest#*:}; \
+	    folder=$(UNITS_BAD)/$$number; mkdir -p $$folder && cp -r rtl $$folder/rtl \
+	    && patch -s -p1 -d $$folder < tests/cases/engine_mutant_$$number.patch \
+	    && ! ( $(call units_run,$$folder,$(addprefix $$folder/,$(RTL_FILES)),$$test) ) > $$folder/verdict.log \
+	    && grep -q "$$message" $$folder/$$test.log \
+	    && echo "PASS units negative $$number: $$(grep -m1 '^ERROR' $$folder/$$test.log)" \
+	    || { echo "FAIL units negative $$number: the $$test run does not fail as it must"; status=1; }; \
+	done; exit $$status
 
 # share of SLVT cells at each level
 
@@ -206,7 +238,7 @@ compare-revisions-negative:
 	cat $(COMPARE_BAD)/missing.log
 	grep -q "^FAIL compare: .*missing.def" $(COMPARE_BAD)/missing.log
 
-.PHONY: check-own check-own-negative check-scan check-scan-negative check-xstate check-xstate-negative check-vt \
+.PHONY: check-own check-own-negative check-scan check-scan-negative check-xstate check-xstate-negative check-units check-units-negative check-vt \
 	check-vt-negative check-clock check-clock-negative check-flat check-flat-negative check-channels \
 	check-channels-negative compare-revisions compare-revisions-negative
 

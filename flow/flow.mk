@@ -116,6 +116,7 @@ early-top-placed: $(TOP_LAYOUT)/placed.odb $(ENGINE_VIEWS)
 # by side, which keeps the whole within about 20 minutes.
 ci:
 	$(MAKE) check
+	$(MAKE) check-units check-units-negative
 	$(MAKE) -j2 check-mutants ci-layout
 	$(MAKE) -j3 equiv-engine-placed early-engine-placed early-top-placed
 	$(MAKE) check-floorplan

@@ -99,6 +99,66 @@ beyond the bench runs listed under Runs.
 These four have no proof, because they do change the cycle of some internal
 events, and a proof of the ports over the whole engine was not tried.
 
+Unit checks
+-----------
+
+The specification states no bound at the ports that these four could break,
+so no new case was written for them. The only rate that it states,
+256N/LANES cycles a tile, is for fully covered tiles, in which every
+Gaussian is eligible for every lane, so the crossbar never skips. The wider
+rows of 16 add only pixels below the alpha floor. For 91 and 95 to delay a
+tile, lane 3 must be its only busiest lane and find its next Gaussian
+already in the window, which takes more than about 22 of its pixels per
+Gaussian while the head slot is refilled. The two entries that the window
+leaves between them then cost at most 2 cycles in 22, about 9%. This was
+reasoned, not run, and no case of that shape was built, because the
+specification states its limit of 1.10 only for fully covered tiles and a
+bound for such a case would have to be tighter than any that it states. In
+the ``loop`` run, the ``skips`` case drained in 2,405 cycles with mutant 91
+and without it (simulator runs of scratch copies).
+
+The four are therefore answered by checks of the units' own rules, in
+``tb/engine_checks.sv``, which binds one checker into each of three engine
+modules. A checker that fails calls the bench's own error count, so the run
+ends with BENCH FAIL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - checker, bound into
+     - rule, from the specification
+     - mutants
+   * - ``check_row_root``, ``eng_cov_row``
+     - while the row is live, its root is the exact integer square root of
+       the value that the unit took one cycle before ("Coverage")
+     - 16
+   * - ``check_lane_slots``, ``eng_lane``
+     - a blend in stage 1, 3, 7 or 12, the stages that read the payload,
+       keeps its window slot busy ("Window and crossbar")
+     - 29
+   * - ``check_xbar_skip``, ``eng_xbar``
+     - a lane that leaves the entry at its pointer lands on the first of the
+       next three entries that is eligible for it or not yet filled, else
+       four entries on, and its pointer holds while it stays ("Window and
+       crossbar")
+     - 91, 95
+
+The sign-off's design check fails a bench that binds into the design
+(``bench/inside``), so the checks stay out of the bench's file list. ``make
+check-units`` runs every run of the bench in the simulator with the checks
+bound, and ``make check-units-negative`` plants each of the four mutants in
+a copy of the RTL (``tests/cases/engine_mutant_N.patch``) and requires its
+run to fail with the checker's message. Both run in CI, and in ``make
+check-own`` and ``make check-own-negative``.
+
+The checks could not reach the sign-off's mutant check anyway. It simulates
+the mutants in one flat module of the engine, whose internal nets carry no
+names and in which no engine unit is instantiated. Only the ports, the
+accumulator macros and the clock gates keep their names there. With the
+checks in the bench's file list (42675a5), the sign-off's bench passed on
+both levels, and its mutant check still counted 16, 29, 91 and 95 as
+survivors, with no checker in the mutant bench's model.
+
 Runs
 ----
 
@@ -193,4 +253,83 @@ check's own proof did not show it equivalent.
    5,all,caught,test=loop,"rtl/eng_xbar.sv:72: bit 0 of 'pointer + 3'd4' inverted, ...
    104,control,caught,test=loop,"rtl/eng_drain.sv:139: bit 1 of 'queue_x[push_index[0]] <= tile_end_x' inverted as the cond...
 
-The top level's mutant check was not run on this change.
+The top level's mutant check was not run on that change.
+
+Runs of the unit checks
+-----------------------
+
+Each mutant was first planted by hand in a scratch copy of the RTL, outside
+the repository, and the bench with the checks was built with the sign-off's
+Verilator options and run on all twelve runs. Since the module is shared,
+every engine carries the mutant there. The real RTL passed every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - runs that fail
+     - first failing line of the ``loop`` run
+   * - none
+     - 0 of 12
+     -
+   * - 16
+     - 12 of 12
+     - ``rows[0].row_unit.row_root_check.exact_root: root 180 is not the
+       integer square root of 31165``
+   * - 29
+     - 12 of 12
+     - ``lanes[2].lane_unit.lane_slot_check.unnamedblk1.held: stage 12 reads
+       slot 0, which the lane does not hold``
+   * - 91, 95
+     - 10 of 12 (``workload`` and ``ready`` cover whole tiles and pass)
+     - ``xbar.xbar_skip_check.lanes[3].lands: lane 3 left entry 4 for 5,
+       not 6``
+
+``make check-units`` passed all twelve runs in 51 s of wall time at four
+threads, and ``make check-units-negative`` gave:
+
+.. code-block:: text
+
+   PASS units negative 16: ERROR 615.308 ns: scrubbird_rast_tb.dut.u_engine0.coverage.rows[0].row_unit.row_root_check.exact_root: root 175 is not the integer square root of 29406
+   PASS units negative 29: ERROR 689.805 ns: scrubbird_rast_tb.dut.u_engine0.lanes[2].lane_unit.lane_slot_check.held: stage 12 reads slot 0, which the lane does not hold
+   PASS units negative 91: ERROR 2205.206 ns: scrubbird_rast_tb.dut.u_engine1.xbar.xbar_skip_check.lanes[3].lands: lane 3 left entry 3 for 4, not 5
+   PASS units negative 95: ERROR 2205.206 ns: scrubbird_rast_tb.dut.u_engine1.xbar.xbar_skip_check.lanes[3].lands: lane 3 left entry 3 for 4, not 5
+
+With the checks in the bench's file list (42675a5), the sign-off's items
+were:
+
+.. code-block:: text
+
+   rast_engine-a     PASS  bench        14 of 14 items passed, 158 s
+   rast_engine-a     PASS  coverage     3 of 3 items passed, 162 s
+   scrubbird_rast-a  PASS  bench        16 of 16 items passed, 163 s
+   scrubbird_rast-a  PASS  coverage     3 of 3 items passed, 172 s
+   rast_engine-a     FAIL  design       13 of 14 items passed, 11 s
+           fail bench/inside: 3 places where the bench reaches inside the design: tb/engine_checks.sv:112 bind eng_cov_row, ...
+   rast_engine-a     PASS  mutants      2 of 2 items passed, 407 s
+           note: survivor 16 (all): rtl/eng_cov_row.sv:166: coverage.rows[0].row_unit.root[2] stuck at 1
+
+The bound checks cost the sign-off's bench little. Its eleven engine runs,
+repeated three times in turn with and without them, took a median 7.12 s
+of CPU against 7.06 s.
+
+On c13f790, with the checks out of the bench's list and the bench as it was,
+the sign-off's items were:
+
+.. code-block:: text
+
+   rast_engine-a     PASS  lock, design
+   rast_engine-a     PASS  bench        14 of 14 items passed, 179 s
+   rast_engine-a     PASS  coverage     3 of 3 items passed, 182 s
+   scrubbird_rast-a  PASS  lock, design
+   scrubbird_rast-a  PASS  bench        16 of 16 items passed, 175 s
+   scrubbird_rast-a  PASS  coverage     3 of 3 items passed, 182 s
+   rast_engine-a     PASS  mutants      2 of 2 items passed, 476 s
+           90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+           90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+Coverage is unchanged, 99.053% of lines and 98.556% of branches in the
+engine. The engine's draw still leaves 0, 16, 29, 91 and 95 alive.
+
+The top level's mutant check on c13f790 passed in 660 s, catching 29 of 30
+and 19 of 20, with its known survivors 20 and 91 of its own draw.

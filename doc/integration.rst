@@ -174,6 +174,10 @@ revision A (routed at 78cb4aa) the difference was +5.96 ps and the check
 failed. A chip-level timing with the slow view should allow a few
 picoseconds more setup at ``px_ready`` than the view gives.
 
+The release run (run record "Release 1.0") built the same layouts and views
+from a clean clone of 7af7da3, and ``make check-views`` gave the same results
+there.
+
 The check does not compare the TT views with flat timing, the GDS with the
 abstract, or the pin lists with the DEF.
 

@@ -185,11 +185,10 @@ the record.
    * - ``rast_engine-b``
      - SIGNOFF PASS, 29 passed, record 18 of 18 figures within 2%
      - 29 minutes
-   * - ``scrubbird_rast-a``, ``scrubbird_rast-b``
-     - not run in this session
-     -
 
-Release 1.0 waits for the top level's two release runs.
+These two runs were at e764f51's content. Release 1.0 (run record "Release
+1.0") then ran the release bars on all four levels, the top level's
+included, from a clean clone of 7af7da3.
 
 Equivalence of the revisions
 ----------------------------

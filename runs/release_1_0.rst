@@ -153,3 +153,21 @@ power from their typical-only views, the engines' current drawn at their
 centres in the top level's drop analysis, the optimistic ``px_ready`` setup
 in the block's slow view, and the mutants that the sign-off's mutant check
 counts as survivors.
+
+After the release
+-----------------
+
+b6a88c8 adds the engine's unit checks (``make check-units``) to the own
+checks and records this release. In the same checkout, pulled to b6a88c8,
+``make signoff`` without flags rebuilt no stage and gave SIGNOFF PASS at all
+four levels (29, 29, 30 and 30 passed, the record included), passing own
+checks on both revisions, the unit checks' twelve bench runs among them, and
+a passing revision comparison, in 2 hours 9 minutes::
+
+    rast_engine-a: SIGNOFF PASS rast_engine-a: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    rast_engine-b: SIGNOFF PASS rast_engine-b: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    scrubbird_rast-a: SIGNOFF PASS scrubbird_rast-a: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    check-own-a: PASS
+    scrubbird_rast-b: SIGNOFF PASS scrubbird_rast-b: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    check-own-b: PASS
+    compare-revisions: PASS

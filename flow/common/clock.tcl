@@ -80,7 +80,7 @@ proc clock_leaves {block port} {
 # the net that feeds the nearest register leaf, so that it is clocked with the
 # registers around it. On a register leaf its pins, 25 fF each, would slow
 # that leaf's edges several times over.
-proc attach_macro_clocks {block detached port} {
+proc attach_macro_clocks {block detached port {levels_up 0}} {
   set leaves [clock_leaves $block $port]
   if {[llength $leaves] == 0} {
     error "no leaf of the $port tree to hang the memory clocks on"
@@ -110,6 +110,13 @@ proc attach_macro_clocks {block detached port} {
       }
     }
     set feed [[input_iterm $nearest] getNet]
+    for {set level 0} {$level < $levels_up} {incr level} {
+      set driver [net_driver $feed]
+      if {$driver eq "NULL" || ![single_input_cell [$driver getInst]]} {
+        break
+      }
+      set feed [[input_iterm [$driver getInst]] getNet]
+    }
     set buffer_name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} $name _]"
     set buffer [odb::dbInst_create $block [$nearest getMaster] $buffer_name]
     set net [odb::dbNet_create $block "${buffer_name}_net"]
@@ -269,4 +276,74 @@ proc drop_regions {block} {
     odb::dbRegion_destroy $region
   }
   return $count
+}
+
+# how far hold falls short of a margin, summed over the endpoints, in ps
+proc hold_shortfall {margin_ps} {
+  set sum 0.0
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+      -slack_max $margin_ps] {
+    set sum [expr {$sum + $margin_ps - [$path_end slack] * 1e12}]
+  }
+  return $sum
+}
+
+# Input ports whose minimum delay counts from the mean clock arrival fail
+# hold at registers clocked later than the mean. The clock gate of such
+# registers moves up the free tree, one buffer at a time, where that lowers
+# the hold shortfall of the whole block against the margin and setup keeps
+# the given slack; the registers that these feed then decide how far.
+proc raise_gates_for_inputs {block margin_ps setup_floor_ps rounds} {
+  set moved {}
+  set shortfall [hold_shortfall $margin_ps]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set gates [dict create]
+    foreach path_end [find_timing_paths -path_delay min -from [all_inputs] -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $margin_ps] {
+      set iterm [hold_pin_iterm [$path_end pin]]
+      if {$iterm eq "NULL" || [[$iterm getInst] isBlock]} {
+        continue
+      }
+      set clock [[$iterm getInst] findITerm CLK]
+      if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        continue
+      }
+      dict incr gates [clock_gate_of [$clock getNet]]
+    }
+    set changed 0
+    dict for {gate count} $gates {
+      set inst [$block findInst $gate]
+      if {$inst eq "NULL" || ![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set clock_pin [$inst findITerm CLK]
+      set driver [net_driver [$clock_pin getNet]]
+      if {$driver eq "NULL" || ![single_input_cell [$driver getInst]]} {
+        continue
+      }
+      set lower [$clock_pin getNet]
+      set upper [[input_iterm [$driver getInst]] getNet]
+      if {[llength [$upper getBTerms]] > 0} {
+        continue
+      }
+      $clock_pin disconnect
+      $clock_pin connect $upper
+      estimate_parasitics -placement
+      set after [hold_shortfall $margin_ps]
+      if {$after >= $shortfall || [worst_slack -max] < $setup_floor_ps} {
+        $clock_pin disconnect
+        $clock_pin connect $lower
+        estimate_parasitics -placement
+        continue
+      }
+      lappend moved "$gate ($count input endpoints) to [$upper getName]: hold shortfall\
+        [format %.0f $shortfall] to [format %.0f $after] ps, worst setup [format %.1f [worst_slack -max]] ps"
+      set shortfall $after
+      incr changed
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $moved
 }

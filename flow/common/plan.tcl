@@ -62,7 +62,21 @@ set clock_wire_layer M5
 set clock_buffer BUFx12f_ASAP7_75t_SL
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set timing_corners {SS FF}
+# The engine's hold margin: over 12,726 endpoints of release 1.0's engine in
+# revision b, sign-off's extracted hold came out up to 9.9 ps below the
+# flow's estimate on global routes, 8.6 ps below that on the placement.
 set hold_margin 10.0
+# The engine's chains are reordered by leaf after the tree: a leaf whose clock
+# comes later counts 5 um farther a picosecond beyond 5, and one behind
+# another clock gate 20 um farther.
+set restitch_penalty 5.0
+set restitch_deadband 5.0
+set restitch_gate_penalty 20.0
+# The engine's memories take their clock two buffers up the tree from the
+# nearest register leaf, since their inputs need 50 ps of hold.
+set macro_clock_levels 2
+# A clock gate moves up the tree for inputs' hold only while setup keeps this.
+set gate_setup_floor 20.0
 # The top level's scan shift paths hop between the strip's clock-gated slots,
 # whose trees differ by tens of picoseconds; a margin of 10 ps there asked for
 # 5,500 hold buffers, which crowded the strip.
@@ -71,8 +85,11 @@ set memory_masters {fakeram* fakeregfile*}
 set port_buffer BUFx4_ASAP7_75t_L
 set trunk_step 60.0
 
-# routing
-set routing_adjustment 0.25
+# routing: at 0.25, 0.2 and 0.15, single gcell edges came out one track
+# over, at an accumulator memory's pin edge and where two clock gates' root
+# nets, with their double spacing, cross a channel, each with raw tracks free;
+# 0.1 leaves detailed routing a tenth of every edge
+set routing_adjustment 0.1
 set filler_masters {}
 foreach vt {L SL} {
   foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

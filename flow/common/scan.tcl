@@ -418,3 +418,182 @@ proc chain_plan {block engines hclk_count} {
   dict set plan hclk [lrange $own end-[expr {$hclk_count - 1}] end]
   return $plan
 }
+
+# the scan input that a net reaches through buffers, or NULL at the chain's end
+proc next_scan_input {net} {
+  foreach load [logic_loads $net] {
+    if {$load ne "port" && [[$load getMTerm] getName] eq "SI"} {
+      return $load
+    }
+  }
+  return NULL
+}
+
+# registers of the chain from a scan input port, in shift order
+proc chain_members {block in_port} {
+  set members {}
+  set iterm [next_scan_input [[$block findBTerm $in_port] getNet]]
+  while {$iterm ne "NULL"} {
+    set inst [$iterm getInst]
+    if {[llength $members] > 100000 || [lsearch -exact $members $inst] >= 0} {
+      error "chain from $in_port does not end"
+    }
+    lappend members $inst
+    set net [[$inst findITerm QN] getNet]
+    set iterm [expr {$net eq "NULL" ? "NULL" : [next_scan_input $net]}]
+  }
+  return $members
+}
+
+proc distance_um {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Reorders a chain once the clock tree is built. Its last register stays,
+# and its head is the register nearest the scan input's driver, where a later
+# clock counts as farther, since the port's hold counts from the mean clock
+# arrival. The rest go leaf by leaf of the tree: each next leaf is the
+# nearest, where a leaf whose clock arrives later than the current one's, or
+# one behind another clock gate, counts as farther. A shift link from a later
+# to an earlier clock holds, and one within a leaf holds by the leaf's small
+# skew.
+proc restitch_by_leaf {block members arrival_of penalty_um_per_ps deadband_ps gate_penalty_um} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set last [lindex $members end]
+  set in_net [[[lindex $members 0] findITerm SI] getNet]
+  set place [dict create]
+  set earliest ""
+  foreach inst [lrange $members 0 end-1] {
+    lassign [inst_center $inst] x y
+    dict set place $inst [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set time [dict get $arrival_of $inst]
+    if {$earliest eq "" || $time < $earliest} {
+      set earliest $time
+    }
+  }
+  set driver [net_driver $in_net]
+  if {$driver ne "NULL"} {
+    lassign [inst_center [$driver getInst]] x y
+  } else {
+    lassign [bterm_center [lindex [$in_net getBTerms] 0]] x y
+  }
+  set entry [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set best ""
+  foreach inst [lrange $members 0 end-1] {
+    set cost [expr {[distance_um $entry [dict get $place $inst]]
+      + $penalty_um_per_ps * ([dict get $arrival_of $inst] - $earliest)}]
+    if {$best eq "" || $cost < $best} {
+      set best $cost
+      set first $inst
+    }
+  }
+
+  set leaves [dict create]
+  foreach inst [lrange $members 0 end-1] {
+    if {$inst ne $first} {
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+  }
+  set info [dict create]
+  dict for {leaf insts} $leaves {
+    set sx 0.0
+    set sy 0.0
+    set times {}
+    foreach inst $insts {
+      lassign [dict get $place $inst] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      lappend times [dict get $arrival_of $inst]
+    }
+    set count [llength $insts]
+    set gate [clock_gate_of [[[lindex $insts 0] findITerm CLK] getNet]]
+    dict set info $leaf [list [list [expr {$sx / $count}] [expr {$sy / $count}]] \
+      [expr {[tcl::mathop::+ {*}$times] / $count}] $gate]
+  }
+  set here [dict get $place $first]
+  set time [dict get $arrival_of $first]
+  set gate [clock_gate_of [[$first findITerm CLK] getNet]]
+  set order [list $first]
+  while {[dict size $leaves] > 0} {
+    set best ""
+    dict for {leaf insts} $leaves {
+      lassign [dict get $info $leaf] center leaf_time leaf_gate
+      set cost [expr {[distance_um $here $center]
+        + $penalty_um_per_ps * max(0.0, $leaf_time - $time - $deadband_ps)
+        + ($leaf_gate eq $gate ? 0.0 : $gate_penalty_um)}]
+      if {$best eq "" || $cost < $best} {
+        set best $cost
+        set chosen $leaf
+      }
+    }
+    set rest [dict get $leaves $chosen]
+    dict unset leaves $chosen
+    while {[llength $rest] > 0} {
+      set near ""
+      set index 0
+      foreach inst $rest {
+        set d [distance_um $here [dict get $place $inst]]
+        if {$near eq "" || $d < $near} {
+          set near $d
+          set pick $index
+        }
+        incr index
+      }
+      set inst [lindex $rest $pick]
+      set rest [lreplace $rest $pick $pick]
+      lappend order $inst
+      set here [dict get $place $inst]
+    }
+    lassign [dict get $info $chosen] center time gate
+  }
+  lappend order $last
+
+  set old {}
+  set net $in_net
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne $net} {
+      lappend old [$si getNet]
+      $si disconnect
+      $si connect $net
+    }
+    set net [output_net $block $inst QN]
+  }
+  set removed 0
+  foreach net [lsort -unique $old] {
+    if {$net ne "NULL" && $net ne $in_net && [llength [logic_loads $net]] == 0} {
+      remove_dead_driver $net
+      incr removed
+    }
+  }
+  return [list [llength $order] [llength $old] $removed]
+}
+
+# every chain of the block's scan input ports reordered by restitch_by_leaf,
+# with each register's early clock arrival from the timer
+proc restitch_chains {block penalty_um_per_ps deadband_ps gate_penalty_um} {
+  set arrival_of [dict create]
+  set by_leaf [dict create]
+  set summary {}
+  foreach in [ports_matching $block {scan_in*}] {
+    set members [chain_members $block $in]
+    if {[llength $members] < 3} {
+      continue
+    }
+    foreach inst $members {
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      if {![dict exists $by_leaf $leaf]} {
+        set pin [sta::db_to_sta_pin [$inst findITerm CLK]]
+        dict set by_leaf $leaf [get_property $pin arrival_max_rise]
+      }
+      dict set arrival_of $inst [dict get $by_leaf $leaf]
+    }
+    lassign [restitch_by_leaf $block $members $arrival_of $penalty_um_per_ps $deadband_ps $gate_penalty_um] \
+      length moved removed
+    if {$length != [llength $members]} {
+      error "restitch of $in: [llength $members] registers before, $length after"
+    }
+    lappend summary "$in $length ($moved links moved, $removed buffers removed)"
+  }
+  return $summary
+}

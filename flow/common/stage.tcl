@@ -8,6 +8,7 @@ source $flow_dir/common/checks.tcl
 source $flow_dir/common/pins.tcl
 source $flow_dir/common/reports.tcl
 source $flow_dir/common/clock.tcl
+source $flow_dir/common/hold.tcl
 
 set rev $::env(REV)
 set results $::env(RESULTS)
@@ -19,4 +20,12 @@ proc save_stage {name {def 0}} {
   if {$def} {
     write_def $results/$name.def
   }
+}
+
+# the router's own options for hold repair, from the make include
+proc hold_args {} {
+  if {[info exists ::env(HOLD_ARGS)]} {
+    return $::env(HOLD_ARGS)
+  }
+  return {}
 }

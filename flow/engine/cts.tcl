@@ -16,7 +16,7 @@ detailed_placement
 # tree
 set memory_clocks [detach_macro_clocks $block $memory_masters]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer {*}$::env(CTS_ARGS)
-attach_macro_clocks $block $memory_clocks clk
+attach_macro_clocks $block $memory_clocks clk $macro_clock_levels
 global_connect
 
 # Port budgets count from the mean arrival at the registers, which exists
@@ -26,11 +26,29 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree cts_tree $timing_corners
+report_hold_classes cts_stitched $hold_margin
+
+# The chains were stitched by place before the tree existed; they are
+# reordered by leaf, and shift links then pass within a leaf. Clock gates of
+# registers that capture inputs then move up the tree where that shortens
+# hold, and the chains are reordered again on the new arrivals.
+foreach line [restitch_chains $block $restitch_penalty $restitch_deadband $restitch_gate_penalty] {
+  puts "restitch: $line"
+}
+estimate_parasitics -placement
+foreach line [raise_gates_for_inputs $block $hold_margin $gate_setup_floor 3] {
+  puts "clock gate raised: $line"
+}
+foreach line [restitch_chains $block $restitch_penalty $restitch_deadband $restitch_gate_penalty] {
+  puts "restitch again: $line"
+}
+estimate_parasitics -placement
+report_hold_classes cts_before $hold_margin
 
 # repair
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_args]
 detailed_placement
 check_placement
 check_supplies $block

@@ -14,12 +14,13 @@ file delete $results/congestion.rpt
 global_route -verbose -congestion_report_file $results/congestion.rpt
 estimate_parasitics -global_routing
 report_stage global_route_unrepaired
+report_hold_classes global_route_before $hold_margin
 
 # repair on the routes
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_args]
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -28,14 +28,28 @@ $(HANDOFF)/$(1)/$(2): $(3)
 HANDOFF_FILES += $(HANDOFF)/$(1)/$(2)
 endef
 
-# $(call handoff_level,level,layout folder)
+# Plain constraints of one mode, with each at_mean_arrival of the sources
+# resolved on the routed netlist and parasitics of the hand-off, so that
+# they can be read without the sign-off command.
+# $(call handoff_sdc,level,layout folder,mode,lower level's timing views by corner)
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1)_$(3).sdc: $(call sums,flow/handoff_sdc.tcl $(FLOW_COMMON) constraints/$(1)_$(3).sdc) \
+	    $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef $(filter %.lib,$(4))
+	mkdir -p $$(@D)
+	LEVEL=$(1) REV=$(REV) NETLIST=$(HANDOFF)/$(1)/$(1).v SPEF=$(HANDOFF)/$(1)/$(1).spef \
+	    SDC=constraints/$(1)_$(3).sdc BLOCK_VIEWS="$(4)" OUTPUT=$$@ $(PNR) flow/handoff_sdc.tcl \
+	    > $(2)/handoff_sdc_$(3).log 2>&1 || (tail -20 $(2)/handoff_sdc_$(3).log; exit 1)
+HANDOFF_FILES += $(HANDOFF)/$(1)/$(1)_$(3).sdc
+endef
+
+# $(call handoff_level,level,layout folder,lower level's timing views by corner)
 define handoff_level
 $(call handoff_copy,$(1),$(1).gds,$(2)/final.gds)
 $(call handoff_copy,$(1),$(1)_synth.v,build/$(1)/synth.v)
 $(call handoff_copy,$(1),$(1).v,$(2)/final.v)
 $(call handoff_copy,$(1),$(1).spef,$(2)/final.spef)
-$(call handoff_copy,$(1),$(1)_func.sdc,constraints/$(1)_func.sdc)
-$(call handoff_copy,$(1),$(1)_shift.sdc,constraints/$(1)_shift.sdc)
+$(call handoff_sdc,$(1),$(2),func,$(3))
+$(call handoff_sdc,$(1),$(2),shift,$(3))
 $(call handoff_copy,$(1),$(1).lef,$(2)/$(1).lef)
 $(foreach corner,$(CORNERS),$(eval $(call handoff_copy,$(1),$(1)_$(corner).lib,$(2)/$(1)_$(corner).lib)))
 
@@ -45,8 +59,9 @@ $(HANDOFF)/$(1)/pins.csv: $(call sums,flow/pin_list.py) $(2)/final.def
 HANDOFF_FILES += $(HANDOFF)/$(1)/pins.csv
 endef
 
+HANDOFF_ENGINE_VIEWS := $(foreach corner,$(CORNERS),$(corner) $(HANDOFF)/$(ENGINE)/$(ENGINE)_$(corner).lib)
 $(eval $(call handoff_level,$(ENGINE),$(ENGINE_LAYOUT)))
-$(eval $(call handoff_level,$(TOP),$(TOP_LAYOUT)))
+$(eval $(call handoff_level,$(TOP),$(TOP_LAYOUT),$(HANDOFF_ENGINE_VIEWS)))
 
 # The layouts and views are built first, each make call on the routed
 # engine's views; what is current is left as it is.

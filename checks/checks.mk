@@ -312,4 +312,74 @@ check-views-negative:
 
 .PHONY: check-views check-views-negative
 
+# Hand-off constraints against the level's own: each level and mode is timed
+# at SS and FF in one session under its constraints with the sign-off
+# command's helper, and in another under the hand-off copy without it. The
+# block's engines come in as their hand-off timing views, as sign-off reads
+# them. In flat timing the helper would take the engines' registers into the
+# mean arrival, and its reference pin would lie inside an engine.
+HANDOFF_SDC_DIR := $(CHECKS)/handoff_sdc
+HANDOFF_SDC_TOLERANCE_PS := 0.1
+HANDOFF_SDC_CORNERS := SS FF
+HANDOFF_SDC_PAIRS := $(foreach level,$(ENGINE) $(TOP),$(foreach mode,func shift,$(level)_$(mode)))
+HANDOFF_SDC_VIEWS_$(TOP) := $(foreach corner,$(HANDOFF_SDC_CORNERS),VIEW_$(corner)=$(VIEW_HANDOFF)/$(ENGINE)/$(ENGINE)_$(corner).lib)
+
+# $(call handoff_sdc_session,level,kind,sdc,report)
+define handoff_sdc_session
+mkdir -p $(dir $(4)) && KIND=$(2) LEVEL=$(1) NETLIST=$(VIEW_HANDOFF)/$(1)/$(1).v SPEF=$(VIEW_HANDOFF)/$(1)/$(1).spef \
+    SDC=$(3) CORNERS="$(HANDOFF_SDC_CORNERS)" $(HANDOFF_SDC_VIEWS_$(1)) REPORT=$(4) \
+    $(foreach corner,$(HANDOFF_SDC_CORNERS),LIBS_$(corner)="$(call view_libs,$(corner))") \
+    $(CHECK_TIMER) checks/handoff_sdc.tcl > $(basename $(4)).log 2>&1 \
+    || { tail -3 $(basename $(4)).log; echo "FAIL handoff sdc: the $(2) session of $(1) on $(3) stopped"; false; }
+endef
+
+# $(call handoff_sdc_pair,level,mode,hand-off sdc,folder)
+define handoff_sdc_pair
+$(call handoff_sdc_session,$(1),helper,constraints/$(1)_$(2).sdc,$(4)/$(1)_$(2)_helper.rpt)
+$(call handoff_sdc_session,$(1),handoff,$(3),$(4)/$(1)_$(2)_handoff.rpt)
+endef
+
+handoff_sdc_compare = python3 -B checks/handoff_sdc.py --tolerance-ps $(HANDOFF_SDC_TOLERANCE_PS) \
+	$(foreach pair,$(1),--pair $(pair) $(2)/$(pair)_helper.rpt $(2)/$(pair)_handoff.rpt)
+
+define handoff_sdc_sessions
+$(foreach level,$(ENGINE) $(TOP),$(foreach mode,func shift,
+$(call handoff_sdc_pair,$(level),$(mode),$(VIEW_HANDOFF)/$(level)/$(level)_$(mode).sdc,$(HANDOFF_SDC_DIR))))
+endef
+
+check-handoff-sdc:
+	rm -rf $(HANDOFF_SDC_DIR)
+	$(handoff_sdc_sessions)
+	$(call handoff_sdc_compare,$(HANDOFF_SDC_PAIRS),$(HANDOFF_SDC_DIR))
+
+# The engine's func copy with its reference pin moved to the clock pin of the
+# netlist's first scan flip-flop, the engine's own constraints given as the
+# hand-off copy, and a report that lacks one port.
+HANDOFF_SDC_BAD := $(CHECKS)/handoff_sdc_negative
+check-handoff-sdc-negative:
+	rm -rf $(HANDOFF_SDC_BAD)
+	mkdir -p $(HANDOFF_SDC_BAD)
+	OTHER=$$(grep -m1 -o '^ *SDF[^ ]* \\[^ ]*' $(VIEW_HANDOFF)/$(ENGINE)/$(ENGINE).v | sed 's/.*\\//')/CLK \
+	    perl -pe 's/-reference_pin \[get_pins \{[^}]*\}\]/-reference_pin [get_pins {$$ENV{OTHER}}]/' \
+	    $(VIEW_HANDOFF)/$(ENGINE)/$(ENGINE)_func.sdc > $(HANDOFF_SDC_BAD)/$(ENGINE)_func.sdc
+	! cmp -s $(VIEW_HANDOFF)/$(ENGINE)/$(ENGINE)_func.sdc $(HANDOFF_SDC_BAD)/$(ENGINE)_func.sdc
+	$(call handoff_sdc_pair,$(ENGINE),func,$(HANDOFF_SDC_BAD)/$(ENGINE)_func.sdc,$(HANDOFF_SDC_BAD))
+	! $(call handoff_sdc_compare,$(ENGINE)_func,$(HANDOFF_SDC_BAD)) > $(HANDOFF_SDC_BAD)/moved_pin.log
+	cat $(HANDOFF_SDC_BAD)/moved_pin.log
+	grep -q "^FAIL handoff sdc $(ENGINE)_func: port .* slack" $(HANDOFF_SDC_BAD)/moved_pin.log
+	! ( $(call handoff_sdc_session,$(ENGINE),handoff,constraints/$(ENGINE)_func.sdc,$(HANDOFF_SDC_BAD)/helper/handoff.rpt) ) \
+	    > $(HANDOFF_SDC_BAD)/helper.log
+	cat $(HANDOFF_SDC_BAD)/helper.log
+	grep -q "^FAIL handoff sdc: .* line 1 needs the helper: source" $(HANDOFF_SDC_BAD)/helper.log
+	mkdir -p $(HANDOFF_SDC_BAD)/cut
+	cp $(HANDOFF_SDC_BAD)/$(ENGINE)_func_helper.rpt $(HANDOFF_SDC_BAD)/cut/
+	grep -v "^port drn_last output FF " $(HANDOFF_SDC_BAD)/$(ENGINE)_func_helper.rpt \
+	    | sed '1s/^session helper/session handoff/' > $(HANDOFF_SDC_BAD)/cut/$(ENGINE)_func_handoff.rpt
+	! $(call handoff_sdc_compare,$(ENGINE)_func,$(HANDOFF_SDC_BAD)/cut) > $(HANDOFF_SDC_BAD)/cut.log
+	cat $(HANDOFF_SDC_BAD)/cut.log
+	grep -q "^FAIL handoff sdc $(ENGINE)_func: port drn_last at FF is missing under the hand-off constraints" \
+	    $(HANDOFF_SDC_BAD)/cut.log
+
+.PHONY: check-handoff-sdc check-handoff-sdc-negative
+
 include checks/formal/survivors.mk

@@ -55,10 +55,12 @@ stands for ``rast_engine`` or ``scrubbird_rast``.
        serves every corner
    * - constraints
      - ``<level>_func.sdc``, ``<level>_shift.sdc``
-     - ``handoff``, from the sources
-     - the level's constraints by mode. The port delays are set from the
-       mean clock arrival at the port registers through the sign-off
-       command's SDC helper, which must be at hand where they are read.
+     - ``handoff``, from the sources and the routed netlist and parasitics
+     - the level's constraints by mode, in plain SDC that needs no helper.
+       Each port delay names its clock and, as reference pin, the clock pin
+       of the register whose clock arrival lies nearest the mean of the
+       level's registers at SS and FF, so the files belong to their
+       revision's routed netlist.
    * - abstract
      - ``<level>.lef``
      - ``views-engine-final``, ``views-top``
@@ -180,6 +182,27 @@ there.
 
 The check does not compare the TT views with flat timing, the GDS with the
 abstract, or the pin lists with the DEF.
+
+Checking the constraints
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sources of the constraints call the sign-off command's helper
+``at_mean_arrival``, and ``flow/handoff_sdc.tcl`` writes each hand-off SDC
+with the clock and reference pin that the helper returns on the routed
+netlist and parasitics, with SS and FF loaded and clocks propagated. The
+block's engines are read as their timing views there, as sign-off reads them,
+so its reference pins are registers of the block's own netlist. In flat timing
+the helper would count the engines' registers too and choose a pin inside an
+engine. ``make check-handoff-sdc`` (``REV=a`` or ``REV=b``) times each level
+and mode twice in that setup, under the sources with the helper and under the
+hand-off SDC in a session without it, and requires the worst setup and hold
+slack of every port at SS and FF to agree within 0.1 ps. It fails on a
+hand-off file that names the helper, on a missing or unreadable report and on
+a port that only one session reports. ``make check-handoff-sdc-negative``
+shows it failing on the engine's ``func`` file with its reference pin moved
+to another register, on the engine's source constraints given as a hand-off
+file and on a report that lacks one port. On the layouts of the release run
+(run record "Release 1.0") every port agreed exactly in both revisions.
 
 Pins
 ----

@@ -202,7 +202,9 @@ a port that only one session reports. ``make check-handoff-sdc-negative``
 shows it failing on the engine's ``func`` file with its reference pin moved
 to another register, on the engine's source constraints given as a hand-off
 file and on a report that lacks one port. On the layouts of the release run
-(run record "Release 1.0") every port agreed exactly in both revisions.
+(run record "Release 1.0"), ``make check-handoff-sdc`` at 04f8639 found the
+slacks of every port equal to the report's last digit (0.1 fs) in both
+revisions, and the negative target failed as it must.
 
 Pins
 ----

@@ -28,6 +28,22 @@ $(HANDOFF)/$(1)/$(2): $(3)
 HANDOFF_FILES += $(HANDOFF)/$(1)/$(2)
 endef
 
+# Every port check and clock-to-output arc of a hand-off Liberty view is moved
+# by VIEW_GUARD_PS towards pessimism. The writer leaves out a full adder's arc
+# from its carry output to its sum and models the clock pin as a lumped
+# capacitance, and either can make the view optimistic by a few picoseconds
+# against flat timing of the routed level. The views that the flow reads are
+# left as written, since the block is signed off flat.
+VIEW_GUARD_PS := 4
+
+# $(call handoff_view,level,corner,layout folder)
+define handoff_view
+$(HANDOFF)/$(1)/$(1)_$(2).lib: $(call sums,flow/view_guard.py flow/handoff.mk) $(3)/$(1)_$(2).lib
+	mkdir -p $$(@D)
+	python3 -B flow/view_guard.py --guard-ps $(VIEW_GUARD_PS) --input $(3)/$(1)_$(2).lib --output $$@
+HANDOFF_FILES += $(HANDOFF)/$(1)/$(1)_$(2).lib
+endef
+
 # $(call handoff_level,level,layout folder)
 define handoff_level
 $(call handoff_copy,$(1),$(1).gds,$(2)/final.gds)
@@ -37,7 +53,7 @@ $(call handoff_copy,$(1),$(1).spef,$(2)/final.spef)
 $(call handoff_copy,$(1),$(1)_func.sdc,constraints/$(1)_func.sdc)
 $(call handoff_copy,$(1),$(1)_shift.sdc,constraints/$(1)_shift.sdc)
 $(call handoff_copy,$(1),$(1).lef,$(2)/$(1).lef)
-$(foreach corner,$(CORNERS),$(eval $(call handoff_copy,$(1),$(1)_$(corner).lib,$(2)/$(1)_$(corner).lib)))
+$(foreach corner,$(CORNERS),$(eval $(call handoff_view,$(1),$(corner),$(2))))
 
 $(HANDOFF)/$(1)/pins.csv: $(call sums,flow/pin_list.py) $(2)/final.def
 	mkdir -p $$(@D)

@@ -295,6 +295,7 @@ def read_ports(path):
 
 
 def command_timing(arguments):
+    pessimism = arguments.guard_ps + arguments.tolerance_ps
     faults = []
     rows = []
     compared = 0
@@ -311,7 +312,7 @@ def command_timing(arguments):
                 return 1
         if set(flat) != set(view):
             only = sorted(set(flat) ^ set(view))
-            faults.append(f"{corner}: ports differ between the sessions, such as {only[0]}")
+            faults.append((math.inf, f"{corner}: ports differ between the sessions, such as {only[0]}"))
             continue
         if not flat:
             print(f"FAIL views timing: no port in {flat_path}")
@@ -324,38 +325,59 @@ def command_timing(arguments):
                 if flat_value is None and view_value is None:
                     continue
                 if flat_value is None or view_value is None:
-                    faults.append(f"{corner} {side} {name}: timed in the "
-                                  f"{'view' if flat_value is None else 'flat run'} alone")
+                    faults.append((math.inf, f"{corner} {side} {name}: timed in the "
+                                             f"{'view' if flat_value is None else 'flat run'} alone"))
                     continue
                 timed += 1
                 difference = view_value[0] - flat_value[0]
-                rows.append((abs(difference), difference, corner, side, name, flat[name]["direction"],
-                             flat_value, view_value))
-                if abs(difference) > arguments.tolerance_ps:
-                    faults.append(f"{corner} {side} {name}: slack {flat_value[0]:.1f} ps flat, "
-                                  f"{view_value[0]:.1f} ps in the view")
+                rows.append((difference, corner, side, name, flat[name]["direction"]))
+                if difference > arguments.margin_ps:
+                    faults.append((difference - arguments.margin_ps,
+                                   f"{corner} {side} {name}: optimistic, slack {flat_value[0]:.1f} ps flat and "
+                                   f"{view_value[0]:.1f} ps in the view"))
+                elif difference < -pessimism:
+                    faults.append((-difference - pessimism,
+                                   f"{corner} {side} {name}: pessimistic, slack {flat_value[0]:.1f} ps flat and "
+                                   f"{view_value[0]:.1f} ps in the view"))
         if timed == 0:
             print(f"FAIL views timing: no timed port at {corner}")
             return 1
         compared += timed
 
+    # The difference is the view's slack less the flat slack, so a positive
+    # one is optimistic, whichever the check.
     labels = {("input", "max"): "setup", ("input", "min"): "hold", ("output", "max"): "clock to output, late",
               ("output", "min"): "clock to output, early"}
     groups = {}
     for row in rows:
-        key = (row[2], labels.get((row[5], row[3]), row[3]))
+        key = (row[1], labels.get((row[4], row[2]), row[2]))
         groups.setdefault(key, []).append(row)
-    print(f"  {'corner':6} {'check':24} {'ports':>5} {'worst |view - flat| (ps)':>25}  port")
+    print("  view slack less flat slack (ps), positive where the view is optimistic")
+    print(f"  {'corner':6} {'check':24} {'ports':>5} {'lowest':>8} {'highest':>8}  {'port at highest':20} "
+          f"port at lowest")
     for (corner, label), members in sorted(groups.items()):
-        worst = max(members)
-        print(f"  {corner:6} {label:24} {len(members):5d} {worst[1]:+25.2f}  {worst[4]}")
-    for fault in faults[:20]:
+        high = max(members)
+        low = min(members)
+        print(f"  {corner:6} {label:24} {len(members):5d} {low[0]:+8.2f} {high[0]:+8.2f}  {high[3]:20} {low[3]}")
+    faults.sort(key=lambda fault: -fault[0])
+    for _, fault in faults[:20]:
         print(f"  {fault}")
-    worst = max(rows)[1] if rows else math.nan
-    summary = (f"{compared} port checks at {', '.join(pair[0] for pair in arguments.pair)}, largest difference "
-               f"{worst:+.2f} ps (tolerance {arguments.tolerance_ps:g} ps)")
+    optimistic = sum(1 for _, fault in faults if ": optimistic," in fault)
+    pessimistic = sum(1 for _, fault in faults if ": pessimistic," in fault)
+    other = len(faults) - optimistic - pessimistic
+    if rows:
+        high = max(rows)
+        low = min(rows)
+        extremes = (f"view - flat from {low[0]:+.2f} ps ({low[1]} {low[2]} {low[3]}) to {high[0]:+.2f} ps "
+                    f"({high[1]} {high[2]} {high[3]})")
+    else:
+        extremes = "no difference"
+    summary = (f"{compared} port checks at {', '.join(pair[0] for pair in arguments.pair)}, {extremes}; "
+               f"optimism allowed {arguments.margin_ps:g} ps, pessimism {pessimism:g} ps (guard "
+               f"{arguments.guard_ps:g} ps and tolerance {arguments.tolerance_ps:g} ps)")
     if faults:
-        print(f"FAIL views timing: {len(faults)} of the port checks differ; {summary}")
+        print(f"FAIL views timing: {optimistic} port checks optimistic beyond the margin, {pessimistic} pessimistic "
+              f"beyond the guard and tolerance, {other} not compared; {summary}")
         return 1
     print(f"PASS views timing: {summary}")
     return 0
@@ -373,6 +395,8 @@ def main():
     wrapper.add_argument("--top", required=True)
     wrapper.add_argument("--output", required=True)
     timing = commands.add_parser("timing")
+    timing.add_argument("--margin-ps", type=float, required=True)
+    timing.add_argument("--guard-ps", type=float, required=True)
     timing.add_argument("--tolerance-ps", type=float, required=True)
     timing.add_argument("--pair", nargs=3, action="append", required=True, metavar=("CORNER", "FLAT", "VIEW"))
     arguments = parser.parse_args()

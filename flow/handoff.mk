@@ -29,18 +29,22 @@ HANDOFF_FILES += $(HANDOFF)/$(1)/$(2)
 endef
 
 # Every port check and clock-to-output arc of a hand-off Liberty view is moved
-# by VIEW_GUARD_PS towards pessimism. The writer leaves out a full adder's arc
-# from its carry output to its sum and models the clock pin as a lumped
-# capacitance, and either can make the view optimistic by a few picoseconds
-# against flat timing of the routed level. The views that the flow reads are
-# left as written, since the block is signed off flat.
-VIEW_GUARD_PS := 4
+# towards pessimism: setup constraints and late clock-to-output times by
+# VIEW_SETUP_GUARD_PS, hold constraints and early clock-to-output times by
+# VIEW_HOLD_GUARD_PS. The writer leaves out the full adder's arc from its carry
+# output to its sum, which only paths into the registers take, and it stands a
+# lumped capacitance for the clock pin's net, which makes the arcs of every
+# port up to 2 ps late. The integration notes derive both figures. The views
+# that the flow reads are left as written, since the block is signed off flat.
+VIEW_SETUP_GUARD_PS := 7
+VIEW_HOLD_GUARD_PS := 3
 
 # $(call handoff_view,level,corner,layout folder)
 define handoff_view
 $(HANDOFF)/$(1)/$(1)_$(2).lib: $(call sums,flow/view_guard.py flow/handoff.mk) $(3)/$(1)_$(2).lib
 	mkdir -p $$(@D)
-	python3 -B flow/view_guard.py --guard-ps $(VIEW_GUARD_PS) --input $(3)/$(1)_$(2).lib --output $$@
+	python3 -B flow/view_guard.py --setup-ps $(VIEW_SETUP_GUARD_PS) --hold-ps $(VIEW_HOLD_GUARD_PS) \
+	    --input $(3)/$(1)_$(2).lib --output $$@
 HANDOFF_FILES += $(HANDOFF)/$(1)/$(1)_$(2).lib
 endef
 

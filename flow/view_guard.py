@@ -32,7 +32,7 @@ def shifted(line, offset, where, floor=None):
     return head + quote + NUMBER.sub(move, rest)
 
 
-def guard_group(lines, start, guard, counts, path):
+def guard_group(lines, start, guards, counts, path):
     """Move the tables of one timing() group, lines[start:] up to its closing brace."""
     depth = 0
     end = start
@@ -52,10 +52,14 @@ def guard_group(lines, start, guard, counts, path):
         counts[kind] = counts.get(kind, 0) + 1
         return end + 1
     if kind in CHECKS:
-        tables, offset, floor, label = CHECK_TABLES, guard, None, kind
+        tables, floor, label = CHECK_TABLES, None, kind
+        offset = guards["setup"] if kind.startswith("setup") else guards["hold"]
     elif kind in EDGES:
         tables = DELAY_TABLES
-        offset, floor, label = (-guard, 0.0, f"{kind}, early") if early else (guard, None, f"{kind}, late")
+        if early:
+            offset, floor, label = -guards["hold"], 0.0, f"{kind}, early"
+        else:
+            offset, floor, label = guards["setup"], None, f"{kind}, late"
     else:
         raise GuardError(f"{path}:{start + 1}: timing type {kind}, which this guard does not know")
 
@@ -79,7 +83,8 @@ def guard_group(lines, start, guard, counts, path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--guard-ps", type=float, required=True)
+    parser.add_argument("--setup-ps", type=float, required=True)
+    parser.add_argument("--hold-ps", type=float, required=True)
     parser.add_argument("--input", required=True)
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
@@ -90,18 +95,19 @@ def main():
             raise GuardError(f"{arguments.input}: no note that tells the early groups")
         if not any(re.match(r"\s*time_unit\s*:\s*\"1ps\"\s*;", line) for line in lines):
             raise GuardError(f"{arguments.input}: the time unit is not 1ps")
+        guards = {"setup": arguments.setup_ps, "hold": arguments.hold_ps}
         counts = {}
         index = 0
         while index < len(lines):
             if re.match(r"\s*timing\s*\(\s*\)\s*\{", lines[index]):
-                index = guard_group(lines, index, arguments.guard_ps, counts, arguments.input)
+                index = guard_group(lines, index, guards, counts, arguments.input)
             else:
                 index += 1
         comments = [index for index, line in enumerate(lines) if re.match(r'\s*comment\s*:\s*"', line)]
         if len(comments) != 1:
             raise GuardError(f"{arguments.input}: {len(comments)} library comments")
-        note = (f"port checks and clock-to-output arcs guarded by {arguments.guard_ps:g} ps "
-                f"against the routed layout")
+        note = (f"port checks and clock-to-output arcs guarded by {arguments.setup_ps:g} ps for setup "
+                f"and {arguments.hold_ps:g} ps for hold against the routed layout")
         lines[comments[0]] = re.sub(r'comment\s*:\s*".*"', f'comment : "{note}"', lines[comments[0]])
     except (OSError, GuardError) as error:
         print(f"FAIL view guard: {error}")
@@ -113,7 +119,8 @@ def main():
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(lines))
     moved = ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items()) if kind not in UNGUARDED)
-    print(f"view guard: {arguments.guard_ps:g} ps on {moved} in {arguments.output}")
+    print(f"view guard: {arguments.setup_ps:g} ps for setup and {arguments.hold_ps:g} ps for hold on {moved} "
+          f"in {arguments.output}")
     return 0
 
 

@@ -248,12 +248,12 @@ compare-revisions-negative:
 
 # Both sessions read the same extraction, and no compared path of the block
 # enters an engine, so neither adds to the difference. What is left is the
-# view's own modelling and its guard (VIEW_GUARD_PS, flow/handoff.mk), which
-# moves every check towards pessimism. A view may never be optimistic
-# (VIEW_MARGIN_PS), and may be pessimistic by its guard and the tolerance of
-# its modelling: linear interpolation in its slew and load tables, and the
-# lumped capacitance that stands for each port's net, which moves the delay of
-# the port's driving cell. Each is about a picosecond.
+# view's own modelling and its guard (flow/handoff.mk), which moves every
+# check towards pessimism. A view may never be optimistic (VIEW_MARGIN_PS),
+# and may be pessimistic by its guard and the tolerance of its modelling:
+# linear interpolation in its slew and load tables, and the lumped capacitance
+# that stands for each port's net, which moves the delay of the port's driving
+# cell. Each is about a picosecond.
 VIEW_MARGIN_PS := 0
 VIEW_TOLERANCE_PS := 3
 VIEW_CORNERS := SS FF
@@ -262,7 +262,8 @@ VIEW_PORTS_$(TOP) := gl_* px_* h* irq
 VIEWS_DIR := $(CHECKS)/views
 VIEW_HANDOFF := build/handoff/$(REV)
 view_libs = $(call check_cell_libs,$(1)) $(CHECK_MACRO_LIBS)
-VIEW_LIMITS = --margin-ps $(VIEW_MARGIN_PS) --guard-ps $(VIEW_GUARD_PS) --tolerance-ps $(VIEW_TOLERANCE_PS)
+VIEW_LIMITS = --margin-ps $(VIEW_MARGIN_PS) --setup-guard-ps $(VIEW_SETUP_GUARD_PS) \
+    --hold-guard-ps $(VIEW_HOLD_GUARD_PS) --tolerance-ps $(VIEW_TOLERANCE_PS)
 
 # $(call view_session,level,corner,kind,report,view liberty,netlists,spef,more environment)
 define view_session
@@ -293,15 +294,13 @@ check-views:
 	$(call view_check,$(TOP),$(TOP_LAYOUT),$(VIEW_TOP_NETLISTS),$(VIEW_TOP_FLAT))
 
 # The block's abstract with the direction of gl_valid turned, and its slow
-# Liberty moved by a tenth of each value's size, once towards optimism and
-# once towards pessimism: setup and hold constraints and late clock-to-output
-# times one way, early clock-to-output times the other.
+# Liberty twice: with its setup constraints and clock-to-output times smaller
+# by a tenth of each value's size, which makes the view optimistic, and with
+# its setup and hold constraints larger by as much, which makes it pessimistic.
 VIEWS_BAD := $(CHECKS)/views_negative
 view_shift = perl -pe '$$kind = $$1 if /timing_type : (\w+)/; $$table = $$1 if /^\s*(\w+)\(template/; \
-    $$early = /sdf_cond/ ? 1 : /timing\(\)/ ? 0 : $$early; \
-    $$sign = $$kind =~ /^(setup|hold)_rising$$/ && $$table =~ /_constraint$$/ ? 1 \
-        : $$kind eq "rising_edge" && $$table =~ /^cell_/ ? ($$early ? -1 : 1) : 0; \
-    s/(-?\d+(?:\.\d+)?)/sprintf("%.2f", $$1 + $(1) * $$sign * 0.1 * abs($$1))/ge if $$sign && /^\s*(values\()?"/'
+    s/(-?\d+(?:\.\d+)?)/sprintf("%.2f", $$1 + $(1) * 0.1 * abs($$1))/ge \
+    if /^\s*(values\()?"/ && $$kind =~ /^($(2))$$/ && $$table =~ /^($(3))$$/'
 check-views-negative:
 	rm -rf $(VIEWS_BAD)
 	mkdir -p $(VIEWS_BAD)
@@ -311,8 +310,10 @@ check-views-negative:
 	    > $(VIEWS_BAD)/lef.log
 	cat $(VIEWS_BAD)/lef.log
 	grep -q "gl_valid: direction OUTPUT in the LEF, INPUT in the DEF" $(VIEWS_BAD)/lef.log
-	$(call view_shift,-1) $(VIEW_HANDOFF)/$(TOP)/$(TOP)_SS.lib > $(VIEWS_BAD)/optimistic_SS.lib
-	$(call view_shift,1) $(VIEW_HANDOFF)/$(TOP)/$(TOP)_SS.lib > $(VIEWS_BAD)/pessimistic_SS.lib
+	$(call view_shift,-1,setup_rising|rising_edge,rise_constraint|fall_constraint|cell_rise|cell_fall) \
+	    $(VIEW_HANDOFF)/$(TOP)/$(TOP)_SS.lib > $(VIEWS_BAD)/optimistic_SS.lib
+	$(call view_shift,1,setup_rising|hold_rising,rise_constraint|fall_constraint) \
+	    $(VIEW_HANDOFF)/$(TOP)/$(TOP)_SS.lib > $(VIEWS_BAD)/pessimistic_SS.lib
 	python3 -B checks/views.py wrapper --top $(TOP) --netlist $(VIEW_HANDOFF)/$(TOP)/$(TOP).v \
 	    --output $(VIEWS_DIR)/$(TOP)_wrapper.v
 	$(call view_session,$(TOP),SS,flat,$(VIEWS_BAD)/flat_SS.rpt,,$(VIEW_TOP_NETLISTS),$(VIEW_HANDOFF)/$(TOP)/$(TOP).spef,$(VIEW_TOP_FLAT))
@@ -321,7 +322,7 @@ check-views-negative:
 	! python3 -B checks/views.py timing $(VIEW_LIMITS) \
 	    --pair SS $(VIEWS_BAD)/flat_SS.rpt $(VIEWS_BAD)/optimistic_SS.rpt > $(VIEWS_BAD)/optimistic.log
 	cat $(VIEWS_BAD)/optimistic.log
-	grep -q "^FAIL views timing: [1-9][0-9]* port checks optimistic beyond the margin, 0 pessimistic" \
+	grep -q "^FAIL views timing: [1-9][0-9]* port checks optimistic beyond the margin" \
 	    $(VIEWS_BAD)/optimistic.log
 	! python3 -B checks/views.py timing $(VIEW_LIMITS) \
 	    --pair SS $(VIEWS_BAD)/flat_SS.rpt $(VIEWS_BAD)/pessimistic_SS.rpt > $(VIEWS_BAD)/pessimistic.log

@@ -295,7 +295,6 @@ def read_ports(path):
 
 
 def command_timing(arguments):
-    pessimism = arguments.guard_ps + arguments.tolerance_ps
     faults = []
     rows = []
     compared = 0
@@ -330,6 +329,8 @@ def command_timing(arguments):
                     continue
                 timed += 1
                 difference = view_value[0] - flat_value[0]
+                guard = arguments.setup_guard_ps if side == "max" else arguments.hold_guard_ps
+                pessimism = guard + arguments.tolerance_ps
                 rows.append((difference, corner, side, name, flat[name]["direction"]))
                 if difference > arguments.margin_ps:
                     faults.append((difference - arguments.margin_ps,
@@ -373,8 +374,8 @@ def command_timing(arguments):
     else:
         extremes = "no difference"
     summary = (f"{compared} port checks at {', '.join(pair[0] for pair in arguments.pair)}, {extremes}; "
-               f"optimism allowed {arguments.margin_ps:g} ps, pessimism {pessimism:g} ps (guard "
-               f"{arguments.guard_ps:g} ps and tolerance {arguments.tolerance_ps:g} ps)")
+               f"optimism allowed {arguments.margin_ps:g} ps, pessimism {arguments.tolerance_ps:g} ps beyond the "
+               f"guard of {arguments.setup_guard_ps:g} ps for setup and {arguments.hold_guard_ps:g} ps for hold")
     if faults:
         print(f"FAIL views timing: {optimistic} port checks optimistic beyond the margin, {pessimistic} pessimistic "
               f"beyond the guard and tolerance, {other} not compared; {summary}")
@@ -396,7 +397,8 @@ def main():
     wrapper.add_argument("--output", required=True)
     timing = commands.add_parser("timing")
     timing.add_argument("--margin-ps", type=float, required=True)
-    timing.add_argument("--guard-ps", type=float, required=True)
+    timing.add_argument("--setup-guard-ps", type=float, required=True)
+    timing.add_argument("--hold-guard-ps", type=float, required=True)
     timing.add_argument("--tolerance-ps", type=float, required=True)
     timing.add_argument("--pair", nargs=3, action="append", required=True, metavar=("CORNER", "FLAT", "VIEW"))
     arguments = parser.parse_args()

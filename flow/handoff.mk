@@ -32,10 +32,11 @@ endef
 # towards pessimism: setup constraints and late clock-to-output times by
 # VIEW_SETUP_GUARD_PS, hold constraints and early clock-to-output times by
 # VIEW_HOLD_GUARD_PS. The writer leaves out the full adder's arc from its carry
-# output to its sum, which only paths into the registers take, and it stands a
-# lumped capacitance for the clock pin's net, which makes the arcs of every
-# port up to 2 ps late. The integration notes derive both figures. The views
-# that the flow reads are left as written, since the block is signed off flat.
+# output to its sum, so an input whose worst path takes that arc gets too
+# short a setup. It also stands a lumped capacitance for the clock pin's net,
+# into which the cell that drives clk is up to 2.2 ps slower than into the
+# routed net. The integration notes derive both figures. The views that the
+# flow reads are left as written, since the block is signed off flat.
 VIEW_SETUP_GUARD_PS := 7
 VIEW_HOLD_GUARD_PS := 3
 

@@ -248,12 +248,12 @@ compare-revisions-negative:
 
 # Both sessions read the same extraction, and no compared path of the block
 # enters an engine, so neither adds to the difference. What is left is the
-# view's own modelling and its guard (flow/handoff.mk), which moves every
-# check towards pessimism. A view may never be optimistic (VIEW_MARGIN_PS),
-# and may be pessimistic by its guard and the tolerance of its modelling:
-# linear interpolation in its slew and load tables, and the lumped capacitance
-# that stands for each port's net, which moves the delay of the port's driving
-# cell. Each is about a picosecond.
+# view's own modelling and its guard (flow/handoff.mk), which covers the
+# writer's faults and moves every check towards pessimism. A view may never be
+# optimistic (VIEW_MARGIN_PS), and may be pessimistic by its guard and the
+# tolerance of its modelling: linear interpolation in its slew and load
+# tables, and the lumped capacitance that stands for each port's net, which
+# moves the delay of the port's driving cell. Each is about a picosecond.
 VIEW_MARGIN_PS := 0
 VIEW_TOLERANCE_PS := 3
 VIEW_CORNERS := SS FF

@@ -28,6 +28,28 @@ $(HANDOFF)/$(1)/$(2): $(3)
 HANDOFF_FILES += $(HANDOFF)/$(1)/$(2)
 endef
 
+# Every port check and clock-to-output arc of a hand-off Liberty view is moved
+# towards pessimism: setup constraints and late clock-to-output times by
+# VIEW_SETUP_GUARD_PS, hold constraints and early clock-to-output times by
+# VIEW_HOLD_GUARD_PS. The writer leaves out the full adder's arc from its carry
+# output to its sum, so an input whose worst path takes that arc gets too
+# short a setup. It also stands a lumped capacitance for the clock pin's net,
+# into which the cell that drives clk is up to 2.2 ps slower than into the
+# routed net. The integration notes derive both figures. The views that the
+# flow and the sign-off read are left as written; flat timing across the
+# engines' boundary is an own check.
+VIEW_SETUP_GUARD_PS := 7
+VIEW_HOLD_GUARD_PS := 3
+
+# $(call handoff_view,level,corner,layout folder)
+define handoff_view
+$(HANDOFF)/$(1)/$(1)_$(2).lib: $(call sums,flow/view_guard.py flow/handoff.mk) $(3)/$(1)_$(2).lib
+	mkdir -p $$(@D)
+	python3 -B flow/view_guard.py --setup-ps $(VIEW_SETUP_GUARD_PS) --hold-ps $(VIEW_HOLD_GUARD_PS) \
+	    --input $(3)/$(1)_$(2).lib --output $$@
+HANDOFF_FILES += $(HANDOFF)/$(1)/$(1)_$(2).lib
+endef
+
 # Plain constraints of one mode, with each at_mean_arrival of the sources
 # resolved on the routed netlist and parasitics of the hand-off, so that
 # they can be read without the sign-off command.
@@ -51,7 +73,7 @@ $(call handoff_copy,$(1),$(1).spef,$(2)/final.spef)
 $(call handoff_sdc,$(1),$(2),func,$(3))
 $(call handoff_sdc,$(1),$(2),shift,$(3))
 $(call handoff_copy,$(1),$(1).lef,$(2)/$(1).lef)
-$(foreach corner,$(CORNERS),$(eval $(call handoff_copy,$(1),$(1)_$(corner).lib,$(2)/$(1)_$(corner).lib)))
+$(foreach corner,$(CORNERS),$(eval $(call handoff_view,$(1),$(corner),$(2))))
 
 $(HANDOFF)/$(1)/pins.csv: $(call sums,flow/pin_list.py) $(2)/final.def
 	mkdir -p $$(@D)

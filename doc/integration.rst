@@ -69,10 +69,11 @@ stands for ``rast_engine`` or ``scrubbird_rast``.
        M6 in the engine, M1 to M9 in the block). The engine's supply pins are
        its M6 straps, the block's are its M9 straps, on which the chip's mesh
        lands.
-   * - timing views
-     - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``
-     - ``views-engine-final``, ``views-top``
-     - timing of the level as one cell at each corner
+* - timing views
+  - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``
+  - ``views-engine-final``, ``views-top``, guarded by ``handoff``
+  - timing of the level as one cell at each corner, with a guard towards
+    pessimism (below)
    * - pin list
      - ``pins.csv``
      - ``handoff``
@@ -88,6 +89,30 @@ constraints under which the view is read, as the delays of any cell do. The
 ``clk`` pin of each view carries the insertion delay to the registers as clock
 tree path arcs. The view writer leaves out path exceptions given with ``-to``,
 which in the block's constraints bound only paths between its two clocks.
+
+The hand-off copies of the timing views carry a guard. Every setup
+constraint and late clock-to-output time is 7 ps larger, and every hold
+constraint and early clock-to-output time 3 ps smaller in its hold
+direction, than the writer gave it. The delay arcs take the derate of the
+constraints under which they are read, so at 5% the late guard reads
+7.35 ps and the early one 2.85 ps. The views that the flow and the sign-off
+read, the engine's views in the block's layout among them, carry none. The
+library's ``comment`` names the guard.
+
+The guard covers two faults of the view writer. It follows no arc from
+one output of a cell to another, so a path through a full adder's ``CON``
+output into its ``SN`` output is missing from the view. The worst path
+from ``px_ready`` takes that arc, and the view's setup there was 2.16 ps
+short in revision A and 5.3 ps on an earlier layout. The writer also
+stands a lumped capacitance for each pin's net. The cell that drives
+``clk`` is 1.3 ps (block) to 2.2 ps (engine) slower into it than into the
+routed net, whose resistance shields part of the capacitance, so the
+view's clock arrives late. That makes setup constraints and early
+clock-to-output times optimistic by up to 1.23 ps, and hold constraints
+and late clock-to-output times pessimistic. The setup guard covers the
+5.96 ps by which the earlier layout's view was optimistic at
+``px_ready``, and the hold guard covers the clock pin alone, since the
+missing arc is always the longer route through the adder.
 
 The pin list has these columns:
 
@@ -130,17 +155,25 @@ worst setup and hold slack of an input and the late and early slack of an
 output. A difference in slack is therefore a difference in the view's setup or
 hold arc or in its clock-to-output delay. ``make check-views-negative`` shows
 the check failing on the block's abstract with the direction of ``gl_valid``
-turned, and on its slow view with every table value 10% larger.
+turned, on its slow view with every setup constraint and clock-to-output time
+smaller by a tenth of its size, which makes the view optimistic, and on the
+same view with every setup and hold constraint larger by a tenth, which makes
+it pessimistic beyond the tolerance.
 
-The tolerance is 3 ps. Both sessions read the same extraction, and no compared
-path of the block enters an engine, so neither the extraction nor the engine's
-views add to the difference. What remains is the view's own modelling: the
-linear interpolation in its slew and load tables, and the lumped capacitance
-that stands for each port's net, which changes the delay of the cell that
-drives the port. Each of these is about a picosecond.
+No port check may be optimistic, that is, give more slack in the view
+than flat (``VIEW_MARGIN_PS`` = 0). A view may be pessimistic by its guard
+and 3 ps more. Both sessions read the same extraction, and no compared
+path of the block enters an engine, so neither the extraction nor the
+engine's views add to the difference. What remains beside the guard is
+the view's own modelling: the linear interpolation in its slew and load
+tables, the lumped capacitance that stands for each port's net, and the
+full adder's arc that the writer leaves out.
 
-The results of ``make check-views`` on the layouts of the closure run (run
-record "Closure: one clean sign-off run of every level") are:
+The results of ``make check-views`` on the layouts of release 1.0, with
+the views written again and guarded at bed4ed0 (run record "Hand-off
+views: the optimistic px_ready setup and the guard"), are given below as
+the view's slack less the flat slack over every port check at SS and FF.
+A positive figure would be optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -148,37 +181,32 @@ record "Closure: one clean sign-off run of every level") are:
 
    * - level
      - abstract
-     - largest timing difference, view less flat
+     - view less flat, lowest and highest
      - result
    * - engine, A
      - 434 pins, 514 shapes
-     - -1.92 ps, ``drn_data[212]``, FF, late clock to output
+     - -9.27 ps (``drn_data[212]``, FF, late clock to output) to -1.62 ps
+       (``drn_data[111]``, FF, early clock to output)
      - pass
    * - engine, B
      - 434 pins, 510 shapes
-     - -1.25 ps, ``drn_data[4]``, SS, late clock to output
+     - -8.60 ps (``drn_data[4]``, SS, late clock to output) to -2.24 ps
+       (``drn_data[208]``, FF, early clock to output)
      - pass
    * - block, A
      - 590 pins, 687 shapes
-     - +2.80 ps, ``px_ready``, SS, setup
+     - -9.18 ps (``px_data[248]``, FF, late clock to output) to -2.18 ps
+       (``px_data[7]``, SS, early clock to output)
      - pass
    * - block, B
      - 590 pins, 687 shapes
-     - -2.08 ps, ``px_data[57]``, FF, late clock to output
+     - -9.43 ps (``px_data[244]``, FF, late clock to output) to -1.68 ps
+       (``px_data[10]``, FF, early clock to output)
      - pass
 
-The largest difference in revision A comes from the view writer's table for
-``px_ready``'s setup, whose worst path passes a full adder from its ``CON``
-output to its ``SN`` output. Timed in the session that wrote the view, the
-setup for a rising input was longer than the table at the same slews, while
-the setup for a falling input agreed with it. On an earlier layout of
-revision A (routed at 78cb4aa) the difference was +5.96 ps and the check
-failed. A chip-level timing with the slow view should allow a few
-picoseconds more setup at ``px_ready`` than the view gives.
-
-The release run (run record "Release 1.0") built the same layouts and views
-from a clean clone of 7af7da3, and ``make check-views`` gave the same results
-there.
+``px_ready``'s setup reads -4.20 ps at SS in revision A, against +2.80 ps
+in release 1.0's unguarded view. A chip-level timing with these views is
+pessimistic by the guard at every port of both levels.
 
 The check does not compare the TT views with flat timing, the GDS with the
 abstract, or the pin lists with the DEF.

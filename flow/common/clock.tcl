@@ -270,3 +270,26 @@ proc drop_regions {block} {
   }
   return $count
 }
+
+# flip-flops that a port drives through buffers alone
+proc port_flops {block patterns} {
+  set flops {}
+  foreach name [ports_matching $block $patterns] {
+    set nets [list [[$block findBTerm $name] getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_scan_flop $inst]} {
+          lappend flops $inst
+        } elseif {[single_input_cell $inst]} {
+          lappend nets [[output_iterm $inst] getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $flops]
+}

@@ -24,10 +24,12 @@ file delete $results/congestion.rpt
 global_route -verbose -congestion_report_file $results/congestion.rpt
 estimate_parasitics -global_routing
 report_stage global_route_unrepaired
+report_hold_classes global_route_unrepaired 0.0
 
 # Repair on the routes mends timing alone: a repair of slews and long wires
 # here put 4,500 buffers into the strip and the channels, which then
 # overflowed, and the placement's and the tree's repairs already met them.
+set before [instance_names $block]
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin $top_hold_margin
@@ -38,6 +40,8 @@ check_placement
 estimate_parasitics -global_routing
 report_clock_tree global_route $timing_corners
 report_stage global_route
+report_hold_classes global_route 0.0
+report_new_buffers global_route $before
 puts "global_route: worst hold slack [format %.1f [worst_slack -min]] ps"
 
 # Detailed routing starts only from routes without overflow. The router

@@ -67,6 +67,8 @@ set hold_margin 10.0
 # whose trees differ by tens of picoseconds; a margin of 10 ps there asked for
 # 5,500 hold buffers, which crowded the strip.
 set top_hold_margin 4.0
+# The memories are clocked from this many levels above their own leaves.
+set top_memory_clock_lift 3
 set memory_masters {fakeram* fakeregfile*}
 set port_buffer BUFx4_ASAP7_75t_L
 set trunk_step 60.0

@@ -100,6 +100,10 @@ detailed_placement
 # delay, which their timing views give.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer {*}$::env(CTS_ARGS)
 attach_macro_clocks $block $memory_clocks clk
+
+# The memories' 50 ps hold time on their inputs is met by a clock from
+# higher in the tree rather than by buffers. Their read paths gain as much.
+lift_clock $block $memory_clocks $top_memory_clock_lift clkbuf_memory
 global_connect
 
 set ::clock_tree_built 1

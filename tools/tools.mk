@@ -29,8 +29,9 @@ $(TOP_BUILD)/synth.v: $(call sums,tools/synth.tcl constraints/scrubbird_rast_fun
 	cp constraints/scrubbird_rast_func.sdc $(TOP_BUILD)/synth.sdc
 	grep -E "FLOW-04|PROOF-001" $(TOP_BUILD)/synth.log
 
-# layout
+# layout, with the procs that the stages take from the router's own commands
 PNR := laypnr -exit
+export LAYOUT_HOOKS := $(CURDIR)/tools/layout_hooks.tcl
 
 # Equivalence of a netlist with its RTL; the engine is a black box at the top.
 # scan_out is taken off both sides, since the RTL ties it low and the chains

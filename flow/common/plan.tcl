@@ -63,10 +63,12 @@ set clock_buffer BUFx12f_ASAP7_75t_SL
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set timing_corners {SS FF}
 set hold_margin 10.0
-# The top level's scan shift paths hop between the strip's clock-gated slots,
-# whose trees differ by tens of picoseconds; a margin of 10 ps there asked for
-# 5,500 hold buffers, which crowded the strip.
-set top_hold_margin 4.0
+# Without padding, hold is repaired to a margin that covers the estimate's
+# optimism against sign-off's extraction at the fast corner, 5 ps at the
+# 99th percentile on placement and global routes, and after routing the
+# flow's own extraction's, 7 ps at most at either corner.
+set top_hold_margin 5.0
+set top_eco_hold_margin 7.0
 # The memories are clocked from this many levels above their own leaves.
 set top_memory_clock_lift 3
 set memory_masters {fakeram* fakeregfile*}

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../common/stage.tcl
+source $::env(LAYOUT_HOOKS)
 
 set engine_results $::env(ENGINE_RESULTS)
 read_db $results/placed.odb
@@ -118,7 +119,7 @@ report_hold_classes cts_unrepaired 0.0
 set before [instance_names $block]
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $top_hold_margin
+repair_hold_to $top_hold_margin
 detailed_placement
 check_placement
 check_supplies $block

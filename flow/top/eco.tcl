@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../common/stage.tcl
+source $::env(LAYOUT_HOOKS)
 
 set engine_results $::env(ENGINE_RESULTS)
 read_db $results/route.odb
@@ -36,7 +37,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -hold -hold_margin $top_hold_margin
+repair_hold_to $top_eco_hold_margin
 
 set touched {}
 foreach inst [$block getInsts] {

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../common/stage.tcl
+source $::env(LAYOUT_HOOKS)
 
 set engine_results $::env(ENGINE_RESULTS)
 read_db $results/cts.odb
@@ -32,7 +33,7 @@ report_hold_classes global_route_unrepaired 0.0
 set before [instance_names $block]
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $top_hold_margin
+repair_hold_to $top_hold_margin
 detailed_placement
 global_route -end_incremental
 check_placement

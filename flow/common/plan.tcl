@@ -69,6 +69,7 @@ set hold_margin 10.0
 # flow's own extraction's, 7 ps at most at either corner.
 set top_hold_margin 5.0
 set top_eco_hold_margin 7.0
+set top_hold_delay_cells {HB*xp67_ASAP7_75t_L}
 # The memories are clocked from this many levels above their own leaves.
 set top_memory_clock_lift 3
 set memory_masters {fakeram* fakeregfile*}

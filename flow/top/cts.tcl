@@ -119,7 +119,10 @@ report_hold_classes cts_unrepaired 0.0
 set before [instance_names $block]
 repair_design
 repair_timing -setup
+# The kit's delay cells, each worth two or three buffers, serve hold alone.
+unset_dont_use $top_hold_delay_cells
 repair_hold_to $top_hold_margin
+set_dont_use $top_hold_delay_cells
 detailed_placement
 check_placement
 check_supplies $block

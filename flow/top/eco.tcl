@@ -37,7 +37,9 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+unset_dont_use $top_hold_delay_cells
 repair_hold_to $top_eco_hold_margin
+set_dont_use $top_hold_delay_cells
 
 set touched {}
 foreach inst [$block getInsts] {

@@ -15,11 +15,11 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 set_routing_layers -signal M2-[lindex $top_layers 1] -clock M4-[lindex $top_layers 1]
-# At the stock 0.25, and in revision b at 0.2, a few gcell edges came out one
-# track over, each beside a strap's via stack in the hub's spine or the strip
-# and each with raw tracks free; 0.15 still leaves detailed routing a sixth
-# of every edge.
-set_global_routing_layer_adjustment M2-[lindex $top_layers 1] 0.15
+# At the stock 0.25, and in revision b at 0.2 and again at 0.15 once the hold
+# repair took delay cells, a few gcell edges came out one track over, each
+# beside a strap's via stack in the hub's spine or the strip and each with
+# raw tracks free; 0.14 still leaves detailed routing a seventh of every edge.
+set_global_routing_layer_adjustment M2-[lindex $top_layers 1] 0.14
 nets_over_engines
 file delete $results/congestion.rpt
 global_route -verbose -congestion_report_file $results/congestion.rpt
@@ -33,7 +33,9 @@ report_hold_classes global_route_unrepaired 0.0
 set before [instance_names $block]
 global_route -start_incremental
 repair_timing -setup
+unset_dont_use $top_hold_delay_cells
 repair_hold_to $top_hold_margin
+set_dont_use $top_hold_delay_cells
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -306,47 +306,18 @@ proc clock_net_above {net levels} {
   return $net
 }
 
-# Clock pins move to a buffer fed from some levels higher in the tree, one
-# buffer for the pins of each leaf, at their centre. A leaf that drives these
-# pins alone is moved up itself.
-proc lift_clock {block iterms levels prefix} {
-  set by_net [dict create]
+# The memories' own clock buffers, which drive nothing else, are fed from
+# some levels higher in the tree.
+proc lift_macro_clocks {iterms levels} {
+  set buffers [dict create]
   foreach iterm $iterms {
-    dict lappend by_net [[$iterm getNet] getName] $iterm
+    set buffer [[net_driver [$iterm getNet]] getInst]
+    dict set buffers [$buffer getName] $buffer
   }
-  set moved 0
-  dict for {name pins} $by_net {
-    set net [$block findNet $name]
-    set leaf [[net_driver $net] getInst]
-    set feed [clock_net_above [[input_iterm $leaf] getNet] $levels]
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    if {$loads == [llength $pins]} {
-      [input_iterm $leaf] disconnect
-      [input_iterm $leaf] connect $feed
-      incr moved
-      continue
-    }
-    set buffer_name "${prefix}_[incr moved]"
-    set buffer [odb::dbInst_create $block [$leaf getMaster] $buffer_name]
-    set new_net [odb::dbNet_create $block "${buffer_name}_net"]
-    $new_net setSigType CLOCK
+  dict for {name buffer} $buffers {
+    set feed [clock_net_above [[input_iterm $buffer] getNet] $levels]
+    [input_iterm $buffer] disconnect
     [input_iterm $buffer] connect $feed
-    [output_iterm $buffer] connect $new_net
-    set x 0
-    set y 0
-    foreach iterm $pins {
-      lassign [inst_center [$iterm getInst]] inst_x inst_y
-      incr x $inst_x
-      incr y $inst_y
-      $iterm disconnect
-      $iterm connect $new_net
-    }
-    place_near $buffer [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+    puts "$name: fed from [$feed getName]"
   }
-  puts "$prefix: [llength $iterms] clock pins on $moved leaves fed $levels levels higher"
 }

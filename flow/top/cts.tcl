@@ -104,7 +104,7 @@ attach_macro_clocks $block $memory_clocks clk
 
 # The memories' 50 ps hold time on their inputs is met by a clock from
 # higher in the tree rather than by buffers. Their read paths gain as much.
-lift_clock $block $memory_clocks $top_memory_clock_lift clkbuf_memory
+lift_macro_clocks $memory_clocks $top_memory_clock_lift
 global_connect
 
 set ::clock_tree_built 1

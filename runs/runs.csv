@@ -67,3 +67,5 @@ route-65,rast_engine,a,synthesis at 5223b1f (clean run at fccc85b),final (extrac
 route-66,rast_engine,b,synthesis at 5223b1f (clean run at fccc85b),final (extracted),47.0,0.0,8.0,0,0,11962,0.56,closure_signoff.rst
 route-67,scrubbird_rast,a,synthesis at 5223b1f (clean run at fccc85b),final (extracted),56.0,0.0,9.1,0,0,103375,0.81,closure_signoff.rst
 route-68,scrubbird_rast,b,synthesis at 5223b1f (clean run at fccc85b),final (extracted),43.9,0.0,9.6,0,0,100353,0.83,closure_signoff.rst
+hold-01,scrubbird_rast,a,synthesis at 5223b1f (1e79cdb),final (extracted),80.5,0.0,7.0,0,0,103224,0.81,hold_top_level.rst
+hold-02,scrubbird_rast,b,synthesis at 5223b1f (1e79cdb),final (extracted),48.0,0.0,7.2,0,0,100154,0.83,hold_top_level.rst

@@ -347,3 +347,54 @@ proc raise_gates_for_inputs {block margin_ps setup_floor_ps rounds} {
   }
   return $moved
 }
+
+# flip-flops that a port drives through buffers alone
+proc port_flops {block patterns} {
+  set flops {}
+  foreach name [ports_matching $block $patterns] {
+    set nets [list [[$block findBTerm $name] getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_scan_flop $inst]} {
+          lappend flops $inst
+        } elseif {[single_input_cell $inst]} {
+          lappend nets [[output_iterm $inst] getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $flops]
+}
+
+# the net some buffers above a clock net, short of a clock gate or the port
+proc clock_net_above {net levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![single_input_cell [$driver getInst]]} {
+      break
+    }
+    set net [[input_iterm [$driver getInst]] getNet]
+  }
+  return $net
+}
+
+# The memories' own clock buffers, which drive nothing else, are fed from
+# some levels higher in the tree.
+proc lift_macro_clocks {iterms levels} {
+  set buffers [dict create]
+  foreach iterm $iterms {
+    set buffer [[net_driver [$iterm getNet]] getInst]
+    dict set buffers [$buffer getName] $buffer
+  }
+  dict for {name buffer} $buffers {
+    set feed [clock_net_above [[input_iterm $buffer] getNet] $levels]
+    [input_iterm $buffer] disconnect
+    [input_iterm $buffer] connect $feed
+    puts "$name: fed from [$feed getName]"
+  }
+}

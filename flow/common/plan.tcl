@@ -77,10 +77,15 @@ set restitch_gate_penalty 20.0
 set macro_clock_levels 2
 # A clock gate moves up the tree for inputs' hold only while setup keeps this.
 set gate_setup_floor 20.0
-# The top level's scan shift paths hop between the strip's clock-gated slots,
-# whose trees differ by tens of picoseconds; a margin of 10 ps there asked for
-# 5,500 hold buffers, which crowded the strip.
-set top_hold_margin 4.0
+# Without padding, hold is repaired to a margin that covers the estimate's
+# optimism against sign-off's extraction at the fast corner, 5 ps at the
+# 99th percentile on placement and global routes, and after routing the
+# flow's own extraction's, 7 ps at most at either corner.
+set top_hold_margin 5.0
+set top_eco_hold_margin 7.0
+set top_hold_delay_cells {HB*xp67_ASAP7_75t_L}
+# The memories are clocked from this many levels above their own leaves.
+set top_memory_clock_lift 3
 set memory_masters {fakeram* fakeregfile*}
 set port_buffer BUFx4_ASAP7_75t_L
 set trunk_step 60.0

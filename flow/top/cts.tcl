@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../common/stage.tcl
+source $::env(LAYOUT_HOOKS)
 
 set engine_results $::env(ENGINE_RESULTS)
 read_db $results/placed.odb
@@ -100,6 +101,10 @@ detailed_placement
 # delay, which their timing views give.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer {*}$::env(CTS_ARGS)
 attach_macro_clocks $block $memory_clocks clk
+
+# The memories' 50 ps hold time on their inputs is met by a clock from
+# higher in the tree rather than by buffers. Their read paths gain as much.
+lift_macro_clocks $memory_clocks $top_memory_clock_lift
 global_connect
 
 set ::clock_tree_built 1
@@ -107,11 +112,17 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree cts_tree $timing_corners
+report_clock_offsets link_inputs [port_flops $block {gl_*}] clk
+report_hold_classes cts_unrepaired 0.0
 
 # repair
+set before [instance_names $block]
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $top_hold_margin
+# The kit's delay cells, each worth two or three buffers, serve hold alone.
+unset_dont_use $top_hold_delay_cells
+repair_hold_to $top_hold_margin
+set_dont_use $top_hold_delay_cells
 detailed_placement
 check_placement
 check_supplies $block
@@ -119,5 +130,7 @@ check_supplies $block
 estimate_parasitics -placement
 report_clock_tree cts $timing_corners
 report_stage cts
+report_hold_classes cts 0.0
+report_new_buffers cts $before
 puts "cts: worst hold slack [format %.1f [worst_slack -min]] ps"
 save_stage cts

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../common/stage.tcl
+source $::env(LAYOUT_HOOKS)
 
 set engine_results $::env(ENGINE_RESULTS)
 read_db $results/cts.odb
@@ -14,23 +15,27 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 set_routing_layers -signal M2-[lindex $top_layers 1] -clock M4-[lindex $top_layers 1]
-# At the stock 0.25, and in revision b at 0.2, a few gcell edges came out one
-# track over, each beside a strap's via stack in the hub's spine or the strip
-# and each with raw tracks free; 0.15 still leaves detailed routing a sixth
-# of every edge.
-set_global_routing_layer_adjustment M2-[lindex $top_layers 1] 0.15
+# At the stock 0.25, and in revision b at 0.2 and again at 0.15 once the hold
+# repair took delay cells, a few gcell edges came out one track over, each
+# beside a strap's via stack in the hub's spine or the strip and each with
+# raw tracks free; 0.14 still leaves detailed routing a seventh of every edge.
+set_global_routing_layer_adjustment M2-[lindex $top_layers 1] 0.14
 nets_over_engines
 file delete $results/congestion.rpt
 global_route -verbose -congestion_report_file $results/congestion.rpt
 estimate_parasitics -global_routing
 report_stage global_route_unrepaired
+report_hold_classes global_route_unrepaired 0.0
 
 # Repair on the routes mends timing alone: a repair of slews and long wires
 # here put 4,500 buffers into the strip and the channels, which then
 # overflowed, and the placement's and the tree's repairs already met them.
+set before [instance_names $block]
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $top_hold_margin
+unset_dont_use $top_hold_delay_cells
+repair_hold_to $top_hold_margin
+set_dont_use $top_hold_delay_cells
 detailed_placement
 global_route -end_incremental
 check_placement
@@ -38,6 +43,8 @@ check_placement
 estimate_parasitics -global_routing
 report_clock_tree global_route $timing_corners
 report_stage global_route
+report_hold_classes global_route 0.0
+report_new_buffers global_route $before
 puts "global_route: worst hold slack [format %.1f [worst_slack -min]] ps"
 
 # Detailed routing starts only from routes without overflow. The router

@@ -67,8 +67,3 @@ equiv-top-placed: $(TOP_LAYOUT)/placed.odb tools/eqcheck/$(TOP).yaml
 
 # The router's tree builder spends skew on timing unless a limit bounds it.
 PNR_CTS_ARGS = -max_skew $(CTS_MAX_SKEW)
-
-# Its hold repair by default also pads ends that meet the margin narrowly,
-# which on the engine's global routes took four buffers for each end below
-# the margin; with this option only the ends below it are repaired.
-PNR_HOLD_ARGS = -hold_missed_only

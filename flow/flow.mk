@@ -2,15 +2,14 @@ ENGINE_NETLIST ?= $(ENGINE_BUILD)/synth.v
 ENGINE_SDC ?= $(ENGINE_BUILD)/synth.sdc
 TOP_NETLIST ?= $(TOP_BUILD)/synth.v
 TOP_SDC ?= $(TOP_BUILD)/synth.sdc
-FLOW_COMMON := $(wildcard flow/common/*.tcl)
+FLOW_COMMON := $(wildcard flow/common/*.tcl) tools/layout_hooks.tcl
 CORNERS := SS TT FF
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit
 
 # one stage of a level: $(call stage,level,stage,layout folder,netlist,sdc,more environment)
 define stage
 	mkdir -p $(3)
-	REV=$(REV) RESULTS=$(3) NETLIST=$(4) SDC=$(5) HOLD_ARGS="$(PNR_HOLD_ARGS)" $(6) $(PNR) flow/$(1)/$(2).tcl \
-	    > $(3)/$(2).log 2>&1 \
+	REV=$(REV) RESULTS=$(3) NETLIST=$(4) SDC=$(5) $(6) $(PNR) flow/$(1)/$(2).tcl > $(3)/$(2).log 2>&1 \
 	    || (tail -30 $(3)/$(2).log; exit 1)
 endef
 

@@ -9,6 +9,7 @@ source $flow_dir/common/pins.tcl
 source $flow_dir/common/reports.tcl
 source $flow_dir/common/clock.tcl
 source $flow_dir/common/hold.tcl
+source $::env(LAYOUT_HOOKS)
 
 set rev $::env(REV)
 set results $::env(RESULTS)
@@ -22,10 +23,3 @@ proc save_stage {name {def 0}} {
   }
 }
 
-# the router's own options for hold repair, from the make include
-proc hold_args {} {
-  if {[info exists ::env(HOLD_ARGS)]} {
-    return $::env(HOLD_ARGS)
-  }
-  return {}
-}

@@ -48,7 +48,7 @@ report_hold_classes cts_before $hold_margin
 # repair
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin {*}[hold_args]
+repair_hold_to $hold_margin
 detailed_placement
 check_placement
 check_supplies $block

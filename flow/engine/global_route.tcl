@@ -20,7 +20,7 @@ report_hold_classes global_route_before $hold_margin
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin {*}[hold_args]
+repair_hold_to $hold_margin
 detailed_placement
 global_route -end_incremental
 check_placement

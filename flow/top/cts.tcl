@@ -1,5 +1,4 @@
 source [file dirname [info script]]/../common/stage.tcl
-source $::env(LAYOUT_HOOKS)
 
 set engine_results $::env(ENGINE_RESULTS)
 read_db $results/placed.odb

@@ -26,7 +26,7 @@ proc report_stage {name} {
 
 # the clock gate that a clock pin is fed from last, or the clock port, and
 # the buffers passed on the way
-proc clock_gate_of {iterm} {
+proc clock_gate_and_depth {iterm} {
   set net [$iterm getNet]
   set buffers 0
   while {$net ne "NULL"} {
@@ -58,7 +58,7 @@ proc clock_arrival_at {pin scene} {
   error "no rising clock arrival at [get_full_name $pin] in $scene"
 }
 
-proc hold_class {block start end} {
+proc top_hold_class {block start end} {
   set end_inst [file dirname $end]
   set start_inst [file dirname $start]
   if {$start_inst eq "."} {
@@ -95,7 +95,7 @@ proc hold_class {block start end} {
 # Failing hold endpoints by class, each with its capture register's clock
 # gate, leaf and latency against the mean arrival of its clock at the fast
 # corner. The counts also go to the log.
-proc report_hold_classes {name margin} {
+proc report_top_hold_classes {name margin} {
   global results
   set block [ord::get_db_block]
   set mean [dict create]
@@ -109,7 +109,7 @@ proc report_hold_classes {name margin} {
     set start [get_full_name [get_property $path startpoint]]
     set end [get_full_name [get_property $path endpoint]]
     set slack [get_property $path slack]
-    set class [hold_class $block $start $end]
+    set class [top_hold_class $block $start $end]
     set gates -
     set leaf -
     set buffers -
@@ -123,7 +123,7 @@ proc report_hold_classes {name margin} {
         if {$driver ne "NULL"} {
           set leaf [[$driver getInst] getName]
         }
-        lassign [clock_gate_of $iterm] gate buffers
+        lassign [clock_gate_and_depth $iterm] gate buffers
         set gates $gate
         set clock [get_full_name [get_property $path endpoint_clock]]
         if {[dict exists $mean $clock]} {
@@ -133,7 +133,7 @@ proc report_hold_classes {name margin} {
     }
     if {$class in {register scan_shift}} {
       set start_iterm [[$block findInst [file dirname $start]] findITerm CLK]
-      if {$start_iterm ne "NULL" && [lindex [clock_gate_of $start_iterm] 0] ne $gates} {
+      if {$start_iterm ne "NULL" && [lindex [clock_gate_and_depth $start_iterm] 0] ne $gates} {
         append class _across_gates
       }
     }

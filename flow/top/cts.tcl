@@ -112,7 +112,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree cts_tree $timing_corners
 report_clock_offsets link_inputs [port_flops $block {gl_*}] clk
-report_hold_classes cts_unrepaired 0.0
+report_top_hold_classes cts_unrepaired 0.0
 
 # repair
 set before [instance_names $block]
@@ -129,7 +129,7 @@ check_supplies $block
 estimate_parasitics -placement
 report_clock_tree cts $timing_corners
 report_stage cts
-report_hold_classes cts 0.0
+report_top_hold_classes cts 0.0
 report_new_buffers cts $before
 puts "cts: worst hold slack [format %.1f [worst_slack -min]] ps"
 save_stage cts

@@ -10,7 +10,9 @@ report of ``flow/common/hold.tcl`` on 1.0's placement (``placed.odb``) and
 tree (``cts.odb``) with 1.0's stage scripts. The new figures come from the
 flow at eeb970f (``make REV=a|b final-engine``), whose cts and global_route
 stages write the report themselves (``cts_stitched.hold``,
-``cts_before.hold``, ``global_route_before.hold``).
+``cts_before.hold``, ``global_route_before.hold``); the figures after the
+fixes are those of the flow at 71426bf, which also keeps the engine's drain
+output buffers at their planned size (below).
 
 Classes
 -------
@@ -180,49 +182,60 @@ After the fixes, before repair at the tree:
      - B, failing
      - B, below 10 ps
    * - scan link, different gate trees
-     - 16
-     - 127
-     - 14
-     - 147
+     - 17
+     - 133
+     - 21
+     - 156
    * - scan link, leaves of one gate tree
      - 0
-     - 18
+     - 11
      - 0
-     - 19
+     - 14
    * - memory input
      - 0
-     - 1
+     - 16
      - 0
-     - 21
+     - 14
    * - input port ``rec_data``, ``rec_kind``, ``rst_n``
-     - 114
      - 115
-     - 109
+     - 115
      - 113
+     - 115
    * - input port ``scan_in``
      - 8
      - 8
      - 8
      - 8
    * - data, different gate trees
-     - 35
-     - 85
-     - 21
-     - 100
+     - 27
+     - 75
+     - 73
+     - 176
    * - data, leaves of one gate tree
      - 0
-     - 9
-     - 0
-     - 10
+     - 20
+     - 4
+     - 12
    * - total
-     - 173
-     - 363
-     - 152
-     - 418
+     - 167
+     - 378
+     - 219
+     - 495
 
-The link inputs remain the largest class: in B their worst end went from
--26.5 to -10.8 ps, and each takes one or two buffers. The data class across
-gate trees grew in A, from the earlier memory clocks.
+The link inputs remain the largest class, at one or two buffers an end. The
+data class across gate trees grew: with the drain buffers kept, B's tree
+came out with its gates' subtrees further apart (a mean skew of 43 ps on
+those ends, against 29 ps at eeb970f), its worst end at -32.1 ps, and no move
+of a gate up the tree lowered the shortfall there. At global routing, before
+its repair, no end failed in either revision, and 162 (A) and 184 (B) lay
+below the margin.
+
+The engine's drain outputs (``drn_*``) leave through buffers that the
+global placement stage puts at the ports at BUFx6f. Repair had taken all 277
+down to BUFx2, and in the block a north engine's drain output, which runs
+over a south engine on M7 where no buffer can stand, drove 46 fF at 0.39 ns
+of slew against the limit of 0.32 ns. These buffers are now held at their
+size.
 
 Results
 -------
@@ -237,38 +250,40 @@ Results
      - B, now
    * - hold buffers at the tree
      - 5,323
-     - 589
+     - 635
      - 5,474
-     - 554
+     - 816
    * - hold buffers at global routing
      - 973
-     - 79
+     - 61
      - 1,020
-     - 145
+     - 200
    * - hold buffers in the final layout
      - 6,257
-     - 657
+     - 696
      - 6,446
-     - 692
+     - 984
    * - flow's setup slack at the tree
      - +39.7 ps
-     - +26.7 ps
+     - +27.1 ps
      - +35.6 ps
-     - +31.9 ps
+     - +29.3 ps
    * - flow's final setup and hold slack
      - +46.1, +7.0 ps
-     - +31.4, +6.8 ps
+     - +30.3, +6.3 ps
      - +47.0, +8.0 ps
-     - +48.4, +5.2 ps
+     - +34.7, +6.7 ps
    * - sign-off's setup and hold slack
      - +54.2, +7.0 ps
-     - +39.6, +6.5 ps
+     - +36.1, +5.4 ps
      - +52.9, +6.7 ps
-     - +56.5, +6.3 ps
+     - +41.2, +7.9 ps
 
 Sign-off's figures for the new layouts come from ``signoff run
-signoff/rast_engine.toml --only slack,electrical`` at eeb970f, both groups
+signoff/rast_engine.toml --only slack,electrical`` at 71426bf, both groups
 passing. The counts of hold buffers are the cells named ``hold*`` in each
-final DEF. In A sign-off's worst setup path is now a coverage row's
-multiplier (``root_first`` to ``u_product``), in 1.0 a lane's falloff; the
-path was not traced further.
+final DEF. Setup lost 12 to 18 ps against 1.0 at sign-off; the worst paths
+are now in the coverage unit's divider (A) and a lane's scaling (B), and
+were not traced further. At eeb970f, before the drain buffers were held,
+the engine had 657 (A) and 692 (B) hold buffers and sign-off read
++39.6/+6.5 ps (A) and +56.5/+6.3 ps (B).

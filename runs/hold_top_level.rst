@@ -264,3 +264,44 @@ the paths out of them and their scan neighbours then failed instead (384
 hold cells at cts without it, 427 with it). In A the wire to the higher tap
 gave back the gain. It was left out. The scan-shift class (at most 20
 endpoints at cts) was left to the repair, and no chain was stitched anew.
+
+With the release 1.1 engine
+---------------------------
+
+The engine's own hold work (run record "Hold repair in the engine") changes
+its views, and the block was built again on them at 71426bf (``make REV=a
+final-top`` and ``make REV=b final-top``). At that commit the report procs of
+this record are named ``report_top_hold_classes`` and its helpers, since the
+engine's procs of the same names had replaced them, and the block's global
+routing hands on at most two gcell edges one track over to detailed routing:
+with the new engine, revision B's first routes came out one track over on one
+edge beside the south pins, at adjustments of 0.14, 0.12 and 0.08 alike, and
+a build with the engine's clock gate left in place put two edges elsewhere.
+Detailed routing left no violation in either revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A
+     - B
+   * - hold cells in the final DEF
+     - 398
+     - 495
+   * - sign-off's setup and hold slack (``--only slack,electrical,clocks``,
+       all passing)
+     - +83.5 ps, +6.2 ps
+     - +33.4 ps, +6.6 ps
+   * - flow's setup slack at cts
+     - +84.2 ps
+     - +6.5 ps
+   * - insertion and skew, flat (``make check-clock``)
+     - 508.8 ps, 34.2 ps
+     - 500.2 ps, 41.5 ps
+   * - flat paths across the engines' boundary (``make check-flat``)
+     - setup +215.8 ps, hold +20.9 ps
+     - setup +160.6 ps, hold +21.8 ps
+
+Revision B's setup at cts is held by ``px_ready``'s paths into the pixel
+writer's merge units (+6.5 ps), where setup repair put 67 buffers beside the
+pixel pins; the path was not traced further.

@@ -303,5 +303,4 @@ Detailed routing left no violation in either revision.
      - setup +160.6 ps, hold +21.8 ps
 
 Revision B's setup at cts is held by ``px_ready``'s paths into the pixel
-writer's merge units (+6.5 ps), where setup repair put 67 buffers beside the
-pixel pins; the path was not traced further.
+writer's merge units (+6.5 ps); the path was not traced further.

@@ -69,3 +69,7 @@ route-67,scrubbird_rast,a,synthesis at 5223b1f (clean run at fccc85b),final (ext
 route-68,scrubbird_rast,b,synthesis at 5223b1f (clean run at fccc85b),final (extracted),43.9,0.0,9.6,0,0,100353,0.83,closure_signoff.rst
 hold-01,scrubbird_rast,a,synthesis at 5223b1f (1e79cdb),final (extracted),80.5,0.0,7.0,0,0,103224,0.81,hold_top_level.rst
 hold-02,scrubbird_rast,b,synthesis at 5223b1f (1e79cdb),final (extracted),48.0,0.0,7.2,0,0,100154,0.83,hold_top_level.rst
+route-69,rast_engine,a,synthesis at 5223b1f (record run at 7082470),final (extracted),30.3,0.0,6.3,0,0,11508,0.52,release_1_1.rst
+route-70,rast_engine,b,synthesis at 5223b1f (record run at 7082470),final (extracted),34.7,0.0,6.7,0,0,11548,0.54,release_1_1.rst
+route-71,scrubbird_rast,a,synthesis at 5223b1f (record run at 7082470),final (extracted),89.3,0.0,7.2,0,0,103211,0.81,release_1_1.rst
+route-72,scrubbird_rast,b,synthesis at 5223b1f (record run at 7082470),final (extracted),31.3,0.0,7.1,1,0,100189,0.83,release_1_1.rst

@@ -1,0 +1,242 @@
+Release 1.1: the record run
+===========================
+
+Release 1.1 takes the hold buffers of release 1.0 out at their causes, from
+the same frozen RTL, synthesized netlists and limits. This record keeps the
+record run of 1.1. The release run, from a clean checkout of the record's
+commit with the release bars, ``make handoff`` and ``make check-views`` on
+both revisions, is still to be run.
+
+Changes since 1.0
+-----------------
+
+* The engine's scan chains are ordered again by clock leaf once the tree is
+  built, its memories take their clock two buffers higher in the tree, a
+  clock gate whose registers capture inputs moves up the tree where that
+  shortens hold, its drain output buffers keep their planned size, and its
+  global routing adjustment is 0.1 (run record "Hold repair in the engine").
+* The block's memories take their clock three levels higher in the tree, its
+  hold repairs may use the kit's delay cells, and its global routing hands
+  on at most two gcell edges one track over (run record "Top-level hold
+  repair").
+* Every hold repair mends only the ends below its margin, through the hook
+  proc in ``tools/``; by default the router also padded ends that met the
+  margin narrowly. The margins are 10 ps in the engine and 5 ps at the top
+  level (7 ps in its ECO), each from the flow's estimate against sign-off's
+  extraction on release 1.0's layouts.
+* The hand-off SDCs are plain SDC, with each reference pin resolved on the
+  routed layout, and ``make check-handoff-sdc`` reads them without the
+  sign-off command. The hand-off timing views carry a guard towards
+  pessimism, and ``make check-views`` fails on any optimistic port check
+  (run record "Hand-off views: the optimistic px_ready setup and the guard").
+* The testbench and the bench cases are in the locked set.
+
+The record run
+--------------
+
+In a clean clone of 7082470 beside the locked files, with an empty
+``build/``, ``make signoff SIGNOFF_FLAGS=--record`` synthesized both levels,
+built each level of each revision to GDS and ran the sign-off command whole
+on each level, one run at a time, with the own checks on both routed
+revisions and the revision comparison. It took 2 hours 24 minutes on 15
+cores and wrote ``runs/signoff.csv``. ``build/verdicts/summary``::
+
+    rast_engine-b: SIGNOFF PASS rast_engine-b: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    rast_engine-a: SIGNOFF PASS rast_engine-a: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    scrubbird_rast-b: SIGNOFF PASS scrubbird_rast-b: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    check-own-b: PASS
+    scrubbird_rast-a: SIGNOFF PASS scrubbird_rast-a: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    check-own-a: PASS
+    compare-revisions: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup (SS)
+     - hold (FF)
+     - static IR drop
+     - power
+   * - ``rast_engine-a``
+     - SIGNOFF PASS
+     - +36.1 ps
+     - +5.4 ps
+     - 0.51%
+     - 44.1 mW
+   * - ``rast_engine-b``
+     - SIGNOFF PASS
+     - +41.2 ps
+     - +7.9 ps
+     - 0.38%
+     - 44.2 mW
+   * - ``scrubbird_rast-a``
+     - SIGNOFF PASS
+     - +83.5 ps
+     - +6.2 ps
+     - 1.90%
+     - 228.1 mW
+   * - ``scrubbird_rast-b``
+     - SIGNOFF PASS
+     - +33.4 ps
+     - +6.6 ps
+     - 1.65%
+     - 228.8 mW
+
+Release 1.0 against the record run
+----------------------------------
+
+Release 1.0's figures are its release run's (7af7da3), the record run's are
+those of 7082470. Hold buffers and cells count the final DEF: hold buffers
+are the cells named ``hold`` and a number, which every hold repair gives
+its cells, and placed cells leave out taps, fill, decaps and the macros, as
+the sign-off command's ``placed_cells`` does. The block's figures take the
+engine four times. Power, slack and IR drop are the sign-off command's;
+insertion and skew across the hierarchy are ``make check-clock``'s on
+sign-off's parasitics, in the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A, 1.0
+     - A, 1.1
+     - B, 1.0
+     - B, 1.1
+   * - hold buffers, engine
+     - 6,257
+     - 696
+     - 6,446
+     - 984
+   * - hold buffers, top level
+     - 2,568
+     - 398
+     - 2,966
+     - 495
+   * - placed cells, block
+     - 331,622
+     - 305,321
+     - 333,077
+     - 308,664
+   * - placed cells, engine / top level
+     - 75,997 / 27,634
+     - 69,998 / 25,329
+     - 76,125 / 28,577
+     - 70,554 / 26,448
+   * - cell area, engine / top level
+     - 10,792 / 5,419 um2
+     - 10,342 / 5,255 um2
+     - 10,798 / 5,500 um2
+     - 10,385 / 5,336 um2
+   * - power, engine
+     - 44.65 mW
+     - 44.06 mW
+     - 44.65 mW
+     - 44.25 mW
+   * - macro, sequential, combinational, clock, leakage, engine
+     - 23.49, 8.70, 8.03, 4.42, 0.66 mW
+     - 23.50, 8.72, 7.50, 4.34, 0.63 mW
+     - 23.50, 8.73, 8.11, 4.31, 0.67 mW
+     - 23.51, 8.74, 7.56, 4.44, 0.63 mW
+   * - power, top level
+     - 230.70 mW
+     - 228.06 mW
+     - 230.92 mW
+     - 228.82 mW
+   * - macro, sequential, combinational, clock, leakage, top level
+     - 220.49, 4.95, 1.46, 3.81, 0.85 mW
+     - 218.16, 4.96, 1.12, 3.83, 0.86 mW
+     - 220.50, 4.95, 1.49, 3.98, 0.86 mW
+     - 218.89, 4.95, 1.12, 3.86, 0.86 mW
+   * - setup and hold slack, engine
+     - +54.2, +7.0 ps
+     - +36.1, +5.4 ps
+     - +52.9, +6.7 ps
+     - +41.2, +7.9 ps
+   * - setup and hold slack, top level
+     - +82.0, +9.3 ps
+     - +83.5, +6.2 ps
+     - +41.7, +9.3 ps
+     - +33.4, +6.6 ps
+   * - static IR drop, engine / top level
+     - 0.67% / 1.93%
+     - 0.51% / 1.90%
+     - 0.38% / 1.66%
+     - 0.38% / 1.65%
+   * - insertion and skew across the hierarchy
+     - 512.0 ps, 38.7 ps
+     - 508.8 ps, 34.2 ps
+     - 492.1 ps, 34.3 ps
+     - 500.2 ps, 41.5 ps
+
+Own checks
+----------
+
+``make -k CHECK_STAGE=final check-own`` in the same run, revision A and
+revision B (the bench runs with the unit checks bound, 12 of 12 in each, and
+the two four-state reset runs passed too; their lines are left out):
+
+.. code-block:: text
+
+   PASS vt rast_engine: SLVT 971 of 69998 cells, 1.4% (limit 35%; 86857 tap and fill cells left out) in build/rast_engine/a/final.v
+   PASS vt scrubbird_rast: SLVT 1029 of 25329 cells, 4.1% (limit 35%; 99568 tap and fill cells left out) in build/scrubbird_rast/a/final.v
+   PASS channels: 6 channels among 4 engines and the hub (east edge at x 85.605 um), widest 9.990 um, limit 10 um, in build/scrubbird_rast/a/final.def
+   PASS clock: insertion 508.8 ps (limit 600), clk skew 34.2 ps (limit 100); routed layout: extracted parasitics
+   PASS flat timing: paths between top and block registers, setup WNS 215.8 ps (SS func), worst TNS 0.0 ps (SS func), hold WNS 20.9 ps (FF func), worst TNS 0.0 ps (SS func); routed layout: extracted parasitics
+   PASS scan shift rast_engine: 8 chains of 1332 to 1333 registers (10662 in all), 2730 shift cycles, simulated in 2 s
+   PASS scan shift scrubbird_rast: 40 chains of 145 to 1396 registers (52564 in all), 2856 shift cycles, simulated in 3 s
+
+   PASS vt rast_engine: SLVT 1098 of 70554 cells, 1.6% (limit 35%; 84286 tap and fill cells left out) in build/rast_engine/b/final.v
+   PASS vt scrubbird_rast: SLVT 939 of 26448 cells, 3.6% (limit 35%; 88714 tap and fill cells left out) in build/scrubbird_rast/b/final.v
+   PASS channels: 6 channels among 4 engines and the hub (east edge at x 76.533 um), widest 9.990 um, limit 10 um, in build/scrubbird_rast/b/final.def
+   PASS scan shift rast_engine: 8 chains of 1332 to 1333 registers (10662 in all), 2730 shift cycles, simulated in 3 s
+   PASS scan shift scrubbird_rast: 40 chains of 145 to 1396 registers (52564 in all), 2856 shift cycles, simulated in 5 s
+   PASS clock: insertion 500.2 ps (limit 600), clk skew 41.5 ps (limit 100); routed layout: extracted parasitics
+   PASS flat timing: paths between top and block registers, setup WNS 160.6 ps (SS func), worst TNS 0.0 ps (SS func), hold WNS 21.8 ps (FF func), worst TNS 0.0 ps (SS func); routed layout: extracted parasitics
+
+
+The revision comparison (``make compare-revisions``) passed:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 139 s
+   revision      west   south    east   north   other   total
+   a              132     279       0     177       0     588
+   b              132     279       0     177       0     588
+   pass outline: only the north strip differs, 12.960 um (5.13% of a's height)
+   pass kept edges: 411 west, south and east pins equal in layer, shape and position
+   pass north edge: 177 pins on b's north edge in a's order, 177 at a's x
+   pass clock entry: clk unchanged, M5 at (2.496, 0.000) on the south edge
+   pass clock entry: rst_n unchanged, M5 at (3.504, 0.000) on the south edge
+   revision comparison: all passed
+
+Hand-off views and constraints
+------------------------------
+
+Not yet from the record's checkout. In the working checkout, on layouts of
+71426bf, whose final DEFs have the same checksums as the record run's,
+``make REV=a handoff-rev`` and ``make REV=b handoff-rev`` built the hand-off
+files, and ``make check-views``, ``make check-handoff-sdc`` and, in revision
+A, both negative targets passed:
+
+.. code-block:: text
+
+   PASS views lef: rast_engine abstract build/handoff/a/rast_engine/rast_engine.lef against build/rast_engine/a/final.def: outline 202.230 x 113.130 um, 434 pins with 514 shapes, obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 SLVTN SLVTP
+   PASS views timing: 1588 port checks at SS, FF, view - flat from -9.65 ps (FF max drn_data[232]) to -1.24 ps (FF min drn_data[121]); optimism allowed 0 ps, pessimism 3 ps beyond the guard of 7 ps for setup and 3 ps for hold
+   PASS views lef: scrubbird_rast abstract build/handoff/a/scrubbird_rast/scrubbird_rast.lef against build/scrubbird_rast/a/final.def: outline 504.900 x 252.450 um, 590 pins with 687 shapes, obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 M7 M8 M9 SLVTN SLVTP
+   PASS views timing: 1876 port checks at SS, FF, view - flat from -8.84 ps (SS max px_valid) to -2.24 ps (SS min px_data[42]); optimism allowed 0 ps, pessimism 3 ps beyond the guard of 7 ps for setup and 3 ps for hold
+   PASS handoff sdc rast_engine_func: 431 ports at SS,FF, largest difference 0.0000 ps setup and 0.0000 ps hold, 68 checks unconstrained in both
+   PASS handoff sdc rast_engine_shift: 431 ports at SS,FF, largest difference 0.0000 ps setup and 0.0000 ps hold, 68 checks unconstrained in both
+   PASS handoff sdc scrubbird_rast_func: 586 ports at SS,FF, largest difference 0.0000 ps setup and 0.0000 ps hold, 146 checks unconstrained in both
+   PASS handoff sdc scrubbird_rast_shift: 586 ports at SS,FF, largest difference 0.0000 ps setup and 0.0000 ps hold, 146 checks unconstrained in both
+   PASS handoff sdc: 4 pairs of reports agree within 0.1 ps
+   PASS views lef: rast_engine abstract build/handoff/b/rast_engine/rast_engine.lef against build/rast_engine/b/final.def: outline 207.252 x 106.650 um, 434 pins with 510 shapes, obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 SLVTN SLVTP
+   PASS views timing: 1588 port checks at SS, FF, view - flat from -9.06 ps (FF max drn_data[141]) to -1.87 ps (FF min drn_data[186]); optimism allowed 0 ps, pessimism 3 ps beyond the guard of 7 ps for setup and 3 ps for hold
+   PASS views lef: scrubbird_rast abstract build/handoff/b/scrubbird_rast/scrubbird_rast.lef against build/scrubbird_rast/b/final.def: outline 504.900 x 239.490 um, 590 pins with 687 shapes, obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 M7 M8 M9 SLVTN SLVTP
+   PASS views timing: 1876 port checks at SS, FF, view - flat from -9.37 ps (FF max px_data[46]) to -1.75 ps (FF min px_data[9]); optimism allowed 0 ps, pessimism 3 ps beyond the guard of 7 ps for setup and 3 ps for hold
+   PASS handoff sdc rast_engine_func: 431 ports at SS,FF, largest difference 0.0000 ps setup and 0.0000 ps hold, 68 checks unconstrained in both
+   PASS handoff sdc rast_engine_shift: 431 ports at SS,FF, largest difference 0.0000 ps setup and 0.0000 ps hold, 68 checks unconstrained in both
+   PASS handoff sdc scrubbird_rast_func: 586 ports at SS,FF, largest difference 0.0000 ps setup and 0.0000 ps hold, 146 checks unconstrained in both
+   PASS handoff sdc scrubbird_rast_shift: 586 ports at SS,FF, largest difference 0.0000 ps setup and 0.0000 ps hold, 146 checks unconstrained in both
+   PASS handoff sdc: 4 pairs of reports agree within 0.1 ps
+

@@ -20,10 +20,17 @@ CHECK_STAGE ?= placed
 CHECK_ENGINE_NETLIST = $(ENGINE_LAYOUT)/$(CHECK_STAGE).v
 CHECK_TOP_NETLIST = $(TOP_LAYOUT)/$(CHECK_STAGE).v
 CHECK_TOP_DEF = $(TOP_LAYOUT)/$(CHECK_STAGE).def
+OTHER_REV := $(if $(filter a,$(REV)),b,a)
 ifeq ($(CHECK_STAGE),placed)
 check_spef = $(CHECKS)/parasitics/$(1).spef
+foreign_spef = build/checks/$(OTHER_REV)/parasitics/$(1).spef
+CHECK_SOURCES :=
 else
 check_spef = build/signoff/$(1)-$(REV)/parasitics/$(2).spef
+foreign_spef = build/signoff/$(1)-$(OTHER_REV)/parasitics/$(2).spef
+# sign-off's parasitics only with the layout that its run read
+CHECK_SOURCES := build/signoff/$(TOP)-$(REV)/report.json=$(TOP_LAYOUT)/final.def \
+	build/signoff/$(ENGINE)-$(REV)/report.json=$(ENGINE_LAYOUT)/final.def
 endif
 
 check_cell_libs = $(filter-out %_FAKE.lib,$(foreach vt,LVT SLVT,$(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_*)))
@@ -33,7 +40,8 @@ CHECK_LEFS := $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef $(CHECK_PLATFORM)/l
 
 check-own: check-scan check-xstate check-units check-vt check-clock check-flat check-channels
 check-own-negative: check-scan-negative check-xstate-negative check-units-negative check-vt-negative \
-	check-clock-negative check-flat-negative check-channels-negative
+	check-clock-negative check-flat-negative check-channels-negative \
+	$(if $(CHECK_SOURCES),check-flat-foreign-negative check-parasitics-source-negative)
 
 # scan shift through every chain
 
@@ -155,17 +163,24 @@ $(CHECKS)/parasitics/$(TOP).spef: checks/parasitics.tcl $(TOP_LAYOUT)/placed.def
 CHECK_CORNERS := SS FF
 CHECK_MODES := func shift
 
-# $(call flat_session,corner,mode)
+# $(call flat_session,corner,mode,report,block parasitics)
 define flat_session
-$(CHECKS)/flat/$(CHECK_STAGE)/$(1)_$(2).rpt: checks/flat_timing.tcl constraints/$(TOP)_$(2).sdc $(CHECK_TOP_NETLIST) \
-	    $(CHECK_ENGINE_NETLIST) $(call check_spef,$(TOP),$(1)) $(call check_spef,$(ENGINE),$(1))
+$(3): checks/flat_timing.tcl checks/parasitics_source.py constraints/$(TOP)_$(2).sdc $(CHECK_TOP_NETLIST) \
+	    $(CHECK_ENGINE_NETLIST) $(call check_spef,$(TOP),$(1)) $(4) $(foreach pair,$(CHECK_SOURCES),$(firstword $(subst =, ,$(pair))))
 	mkdir -p $$(@D)
+	$(if $(CHECK_SOURCES),python3 -B checks/parasitics_source.py $(CHECK_SOURCES))
 	LIBS="$(call check_cell_libs,$(1)) $(CHECK_MACRO_LIBS)" NETLISTS="$(CHECK_TOP_NETLIST) $(CHECK_ENGINE_NETLIST)" \
 	    TOP=$(TOP) BLOCK=$(ENGINE) SDC=constraints/$(TOP)_$(2).sdc SPEF=$(call check_spef,$(TOP),$(1)) \
-	    BLOCK_SPEF=$(call check_spef,$(ENGINE),$(1)) CORNER=$(1) MODE=$(2) STAGE=$(CHECK_STAGE) REPORT=$$@ \
+	    BLOCK_SPEF=$(4) CORNER=$(1) MODE=$(2) STAGE=$(CHECK_STAGE) REPORT=$$@ \
 	    $(CHECK_TIMER) checks/flat_timing.tcl > $$(@:.rpt=.log) 2>&1 || (tail -20 $$(@:.rpt=.log); exit 1)
 endef
-$(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(eval $(call flat_session,$(corner),$(mode)))))
+$(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(eval $(call flat_session,$(corner),$(mode),\
+	$(CHECKS)/flat/$(CHECK_STAGE)/$(corner)_$(mode).rpt,$(call check_spef,$(ENGINE),$(corner))))))
+
+# the same session with the other revision's engine parasitics, judged only
+# on sign-off's extraction
+FOREIGN_REPORT := $(CHECKS)/flat/$(CHECK_STAGE)/foreign/FF_func.rpt
+$(eval $(call flat_session,FF,func,$(FOREIGN_REPORT),$(call foreign_spef,$(ENGINE),FF)))
 
 CHECK_CLOCK_REPORTS := $(foreach corner,$(CHECK_CORNERS),$(CHECKS)/flat/$(CHECK_STAGE)/$(corner)_func.rpt)
 CHECK_FLAT_REPORTS := $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),\
@@ -191,6 +206,24 @@ check-flat-negative:
 	! python3 -B checks/flat_report.py crossing tests/cases/flat_cut_short.rpt > $(CHECKS)/flat_negative.log
 	cat $(CHECKS)/flat_negative.log
 	grep -q "^FAIL flat timing: no section 'crossing setup propagated'" $(CHECKS)/flat_negative.log
+
+check-flat-foreign-negative: $(FOREIGN_REPORT)
+	! python3 -B checks/flat_report.py crossing $(FOREIGN_REPORT) > $(CHECKS)/flat_foreign_negative.log
+	cat $(CHECKS)/flat_foreign_negative.log
+	grep -q "^FAIL flat timing: parasitics of another layout" $(CHECKS)/flat_foreign_negative.log
+
+# the engine's sign-off report with the other revision's DEF checksum in place of its own
+PARASITICS_BAD := $(CHECKS)/parasitics_source_negative
+check-parasitics-source-negative:
+	mkdir -p $(PARASITICS_BAD)
+	python3 -c 'import hashlib, json, sys; report = json.load(open(sys.argv[1])); \
+	    report["inputs"][sys.argv[2]] = hashlib.sha256(open(sys.argv[3], "rb").read()).hexdigest(); \
+	    json.dump(report, open(sys.argv[4], "w"))' build/signoff/$(ENGINE)-$(REV)/report.json \
+	    $(ENGINE_LAYOUT)/final.def $(ENGINE_BUILD)/$(OTHER_REV)/final.def $(PARASITICS_BAD)/report.json
+	! python3 -B checks/parasitics_source.py $(PARASITICS_BAD)/report.json=$(ENGINE_LAYOUT)/final.def \
+	    > $(PARASITICS_BAD)/check.log
+	cat $(PARASITICS_BAD)/check.log
+	grep -q "^FAIL parasitics source: .* read another $(ENGINE_LAYOUT)/final.def" $(PARASITICS_BAD)/check.log
 
 # gaps between the engines and between the hub and the engines
 
@@ -239,7 +272,8 @@ compare-revisions-negative:
 	grep -q "^FAIL compare: .*missing.def" $(COMPARE_BAD)/missing.log
 
 .PHONY: check-own check-own-negative check-scan check-scan-negative check-xstate check-xstate-negative check-units check-units-negative check-vt \
-	check-vt-negative check-clock check-clock-negative check-flat check-flat-negative check-channels \
+	check-vt-negative check-clock check-clock-negative check-flat check-flat-negative check-flat-foreign-negative \
+	check-parasitics-source-negative check-channels \
 	check-channels-negative compare-revisions compare-revisions-negative
 
 # hand-off views of both levels against the routed layout: each abstract

@@ -13,6 +13,10 @@ class MissingSection(Exception):
     pass
 
 
+class ForeignParasitics(Exception):
+    pass
+
+
 def read_report(path):
     sections = {}
     current = None
@@ -46,6 +50,16 @@ def field(values, key, name, path):
 
 def session_label(sections, path):
     session = section(sections, "session", path)
+    stage = field(session, "stage", "session", path)
+    # The placement estimates leave out tie cells' nets and some short ones,
+    # and come from the placed layout by their own rule; an extraction must
+    # cover every driver with a load.
+    wires = section(sections, "parasitics", path)
+    loaded = int(field(wires, "unannotated_with_loads", "parasitics", path))
+    partial = int(field(wires, "partially_unannotated", "parasitics", path))
+    if stage != "placed" and (loaded or partial):
+        raise ForeignParasitics(f"parasitics of another layout in {path}: {loaded} drivers with loads have "
+                                f"no wires, {partial} only some")
     return f"{field(session, 'corner', 'session', path)} {field(session, 'mode', 'session', path)}", \
         field(session, "stage", "session", path)
 
@@ -68,7 +82,7 @@ def command_clock(arguments):
             skewed = section(sections, f"clock {arguments.clock}", path)
             latest = field(skewed, "latest", f"clock {arguments.clock}", path)
             earliest = field(skewed, "earliest", f"clock {arguments.clock}", path)
-        except (OSError, ValueError, MissingSection) as error:
+        except (OSError, ValueError, MissingSection, ForeignParasitics) as error:
             print(f"FAIL clock: {error}")
             return 1
 
@@ -155,7 +169,7 @@ def command_crossing(arguments):
                 if violations:
                     failures.append(f"{check} at {label}")
                 worst[check].extend((slack, label, start, end) for slack, start, end in read_paths(paths_file))
-        except (OSError, ValueError, MissingSection) as error:
+        except (OSError, ValueError, MissingSection, ForeignParasitics) as error:
             print(f"FAIL flat timing: {error}")
             return 1
 

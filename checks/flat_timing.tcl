@@ -44,12 +44,48 @@ foreach block $blocks {
 }
 set_propagated_clock [all_clocks]
 
+# Parasitics of another layout leave drivers of this netlist without wires:
+# every driver with a load must be annotated in full.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set partial -1
+regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+set unannotated 0
+set loaded 0
+set listing none
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} {
+    set listing full
+  } elseif {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+    set listing partial
+  } elseif {$listing eq "full" && [regexp {^\s+(\S+)$} $line -> name]} {
+    incr unannotated
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set net [get_nets -quiet -of_objects [get_ports -quiet $name]]
+    } else {
+      set net [get_nets -quiet -of_objects $pin]
+    }
+    if {$net eq ""} {
+      incr loaded
+    } elseif {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0
+        || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+      incr loaded
+    }
+  }
+}
+
 puts $report "section session"
 puts $report "corner $::env(CORNER)"
 puts $report "mode $::env(MODE)"
 puts $report "stage $::env(STAGE)"
 puts $report "blocks $blocks"
 puts $report "parasitics $::env(SPEF) $::env(BLOCK_SPEF)"
+puts $report "section parasitics"
+puts $report "unannotated $unannotated"
+puts $report "unannotated_with_loads $loaded"
+puts $report "partially_unannotated $partial"
 
 proc level_of {name blocks} {
   foreach block $blocks {

@@ -15,7 +15,9 @@ CHANNEL_LIMIT_UM := 10
 
 # The layout that the checks read: placed until the routed views exist, then
 # final, with the parasitics that sign-off extracted. The checks never build
-# the layout: a file that is missing fails them.
+# the layout: a file that is missing fails them. The placed layout has no
+# clock tree: check-clock fails on it, and check-flat judges it with ideal
+# clocks.
 CHECK_STAGE ?= placed
 CHECK_ENGINE_NETLIST = $(ENGINE_LAYOUT)/$(CHECK_STAGE).v
 CHECK_TOP_NETLIST = $(TOP_LAYOUT)/$(CHECK_STAGE).v
@@ -40,8 +42,8 @@ CHECK_LEFS := $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef $(CHECK_PLATFORM)/l
 
 check-own: check-scan check-xstate check-units check-vt check-clock check-flat check-channels
 check-own-negative: check-scan-negative check-xstate-negative check-units-negative check-vt-negative \
-	check-clock-negative check-flat-negative check-channels-negative \
-	$(if $(CHECK_SOURCES),check-flat-foreign-negative check-parasitics-source-negative)
+	check-flat-negative check-channels-negative \
+	$(if $(CHECK_SOURCES),check-clock-negative check-flat-foreign-negative check-parasitics-source-negative)
 
 # scan shift through every chain
 

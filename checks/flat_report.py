@@ -4,7 +4,7 @@ import re
 import sys
 
 STAGE_NOTES = {
-    "placed": "placed layout: parasitics estimated from placement, no clock tree yet",
+    "placed": "placed layout: parasitics estimated from placement, ideal clocks before the tree",
     "final": "routed layout: extracted parasitics",
 }
 
@@ -74,6 +74,9 @@ def command_clock(arguments):
             sections = read_report(path)
             label, stage = session_label(sections, path)
             stages.add(stage)
+            if stage == "placed":
+                raise MissingSection(f"no clock tree in the placed layout of {path}: insertion and skew "
+                                     f"are judged on the routed layout (CHECK_STAGE=final)")
             clocks = [name for name in sections if name.startswith("clock ") and name != "clock reach"]
             if not clocks:
                 raise MissingSection(f"no clock section in {path}")
@@ -153,8 +156,11 @@ def command_crossing(arguments):
             label, stage = session_label(sections, path)
             stages.add(stage)
             sessions.append((label, sections))
+            # before the tree the propagated clocks are unbuffered nets, so
+            # the placed layout is judged with ideal clocks
+            judged = "ideal" if stage == "placed" else "propagated"
             for check in ("setup", "hold"):
-                name = f"crossing {check} propagated"
+                name = f"crossing {check} {judged}"
                 values = section(sections, name, path)
                 endpoints = int(field(values, "endpoints", name, path))
                 violations = int(field(values, "violations", name, path))
@@ -175,9 +181,10 @@ def command_crossing(arguments):
 
     ideal = []
     ideal_paths = {"setup": [], "hold": []}
+    unjudged = "propagated" if stages == {"placed"} else "ideal"
     for label, sections in sessions:
         for check in ("setup", "hold"):
-            values = sections.get(f"crossing {check} ideal")
+            values = sections.get(f"crossing {check} {unjudged}")
             if values:
                 ideal.append(f"  {label:12} {check:6} {values.get('endpoints', '?'):>9} "
                              f"{values.get('violations', '?'):>9} {values.get('wns', '?'):>12} "
@@ -186,7 +193,7 @@ def command_crossing(arguments):
                     ideal_paths[check].extend((slack, label, start, end)
                                               for slack, start, end in read_paths(values["paths"]))
     if ideal:
-        print("  the same paths with ideal clocks, not judged:")
+        print(f"  the same paths with {unjudged} clocks, not judged:")
         print("\n".join(ideal))
         for check in ("setup", "hold"):
             for slack, label, start, end in sorted(ideal_paths[check])[:10]:

@@ -46,8 +46,9 @@ setup slack of every level and run in the table above to 0.1 ps. Endpoints
 of 1.0 and 1.1 were matched by name, since the netlists are the same, and
 the 60 worst paths of 1.1 were timed again in 1.0 through the same cells.
 
-The flow's own stage figures are estimates (placement or global-route
-parasitics). The clock tree stage was also run again, from copies of the
+Below, 1.0 stands for the release 1.0 release run at 7af7da3 and 1.1 for the
+release 1.1 record run at 7082470. The flow's own stage figures are
+estimates (placement or global-route parasitics). The clock tree stage was also run again, from copies of the
 record run's and the release run's placed databases, with the stage script
 of 7082470 stopped before its repair, to read the estimate after each step.
 
@@ -176,7 +177,7 @@ The 60 worst paths of 1.1, timed through the same cells in 1.0, lost 60.7 ps
 each in B (from +109.9 to +49.2 ps on average). Per path, cells that went
 from SLVT to LVT account for 51.5 ps (452 stages), other changes of cell for
 9.0 ps (51 stages), and the 775 stages that kept their cell for 0.5 ps. In A,
-52 of the 60 paths could be traced in 1.0; they lost 65.2 ps each, 34.2 ps
+52 of the 60 paths could be traced in 1.0. They lost 65.2 ps each, 34.2 ps
 of it in cells that went from SLVT to LVT (289 stages) and 24.3 ps in
 buffers that differ between the runs. The worst path of B, in both runs
 through the same cells (delay of each stage with its input wire, and
@@ -257,13 +258,14 @@ stage logs of the two runs, on the flow's estimate:
      - taken back (+23.9 ps)
    * - 1.1, A
      - +21.2 ps
-     - kept at +21.3 ps: 6,536 cells resized, 4,079 of them to another
-       threshold voltage and 508 to a smaller size, 346 buffers removed;
-       at global routing kept again, 734 cells resized
+     - kept at +21.3 ps, with 6,536 cells resized (4,079 of them to
+       another threshold voltage, 508 to a smaller size) and 346 buffers
+       removed, and kept again at global routing with 734 cells resized
    * - 1.1, B
      - -41.8 ps, 9 endpoints
-     - kept at +21.8 ps: 8,090 cells resized, 4,599 of them to another
-       threshold voltage and 1,197 to a smaller size, 245 buffers removed
+     - kept at +21.8 ps, with 8,090 cells resized (4,599 of them to
+       another threshold voltage, 1,197 to a smaller size) and 245 buffers
+       removed
 
 The count of SLVT cells in the engine's netlists shows the change (placed
 cells without taps, fill and decaps):
@@ -287,9 +289,9 @@ cells without taps, fill and decaps):
      - 5,934 of 76,125
      - 1,098 of 70,554
 
-Between placement and the tree, 1.1 adds three steps: the memories' clock
-two buffers up the tree, the scan chains ordered by clock leaf, and clock
-gates moved up the tree for the link inputs' hold. The stage run again on
+After the tree, 1.1 adds three steps: the memories' clock two buffers up
+the tree, the scan chains ordered by clock leaf, and clock gates moved up
+the tree for the link inputs' hold. The stage run again on
 copies of the placed databases gives the flow's estimate after each step:
 
 .. list-table::
@@ -326,9 +328,11 @@ copies of the placed databases gives the flow's estimate after each step:
      - +36.8 ps
      - taken back at +23.9 ps, as in the release run
 
-The design repair of slew and load that runs first inserted 4 buffers (A)
-and 2 (B), and the setup repair then started from +21.2 ps (A) and -41.8 ps
-(B).
+No clock gate moved in either revision of the record run (the stage logs
+no move), and the second reordering took B's estimate from -50.5 to
+-43.9 ps. The design repair of slew and load that runs first
+inserted 4 buffers (A) and 2 (B), and the setup repair then started from
++21.2 ps (A) and -41.8 ps (B).
 
 *Reordered chains.* A scan register drives its shift link from the same
 ``QN`` pin as its logic, and the order by leaf joins registers that are far
@@ -379,9 +383,10 @@ net has 66.6 ps of slew and the next buffer takes 64.6 ps, so the read
 pointer is clocked 70 ps after the coverage registers that it feeds, and the
 tree alone left +19.9 ps, below the repair's result. On 1.0's placement the
 same step added slack (+36.8 to +47.5 ps), so in B the placement decides as
-much as the step. The two placements differ from global placement on,
-where 1.1 holds the drain output buffers at their size; that difference
-was not traced.
+much as the step. The floorplan, power grid and scan databases of the two
+runs are the same to the bit. They differ from global placement on, the
+only stage before the tree whose script changed, where 1.1 holds the drain
+output buffers at their size.
 
 Revision B of the block
 -----------------------
@@ -476,7 +481,7 @@ Proposals
 ---------
 
 Both were tried on copies of the flow of 7082470 outside the repository,
-from the record run's placed databases; the flow and the constraints in the
+from the record run's placed databases. The flow and the constraints in the
 repository are unchanged.
 
 *Engine: setup repair of failing paths only.* With the router's setup repair
@@ -520,10 +525,10 @@ cells, and none elsewhere:
      - 5,227 (7.4%)
 
 Detailed routing left no violation and no antenna fault in either variant.
-The variants' SLVT share stays far under the limit of 35%; their leakage,
+The variants' SLVT share stays far under the limit of 35%. Their leakage,
 power and IR drop were not measured. Bounding the length of a reordered scan
 link, or buffering the long ones at their far end, would keep the repair's
-start above its result as in 1.0; it was not tried.
+start above its result as in 1.0, but it was not tried.
 
 *Revision B: ``px_ready``'s hold at the output stage.* Delay cells placed
 before the D pins of the three output-stage registers ahead of the hold
@@ -537,6 +542,9 @@ repair put nothing on ``px_ready``'s net. On the record run's engine views:
    * - figure
      - B, record run
      - B, variant
+   * - sign-off setup and hold (``--only slack``)
+     - +33.4, +6.6 ps
+     - +102.9, +6.1 ps
    * - flow's setup at the tree
      - +6.5 ps
      - +87.5 ps
@@ -547,16 +555,17 @@ repair put nothing on ``px_ready``'s net. On the record run's engine views:
      - 495
      - 500 and the three placed before the repair
 
-With the merge paths freed, the next limit at sign-off is expected at the
-dispatcher's batch counter, +80.7 ps in the record run.
+The worst path at sign-off is still ``px_ready`` to ``g_merge[1]``'s
+``room``, now without a delay cell, and the ``px_ready`` ends keep 12.4 ps
+(``locked``) or more of hold at FF. Detailed routing left no violation.
 
 Not traced or not run
 ---------------------
 
-Only the slack group of sign-off was run on the variants. Why 1.1's engine
-placement differs from 1.0's was not traced beyond the drain buffers. The
-launch of A's ``root_first[0]`` paths, 44.7 ps later in 1.1 than in 1.0, was
-not traced; a long scan link on its output is likely. The block was not built
-on the engine variant, and revision A of the block was not tried with the
-second proposal. The scan shift mode and the fast corner's setup were not
-compared.
+Only the slack group of sign-off was run on the variants. How the held
+drain buffers change the engine's placement was not traced. The launch of
+A's ``root_first[0]`` paths, 44.7 ps later in 1.1 than in 1.0, was not
+traced, although a long scan link on its output is likely. The block was
+not built on the engine variant, and revision A of the block was not tried
+with the second proposal. The scan shift mode and the fast corner's setup
+were not compared.

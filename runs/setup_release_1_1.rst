@@ -523,10 +523,17 @@ cells, and none elsewhere:
      - 5,254 (7.5%)
      - 1,098
      - 5,227 (7.4%)
+   * - sign-off power, of it leakage (``--only power``)
+     - 44.06, 0.63 mW
+     - 44.18, 0.66 mW
+     - 44.25, 0.63 mW
+     - 44.35, 0.66 mW
 
-Detailed routing left no violation and no antenna fault in either variant.
-The variants' SLVT share stays far under the limit of 35%. Their leakage,
-power and IR drop were not measured. Bounding the length of a reordered scan
+Detailed routing left no violation and no antenna fault in either variant,
+and sign-off's electrical group (slew, load and fanout) passed on both. The
+variants' SLVT share stays far under the limit of 35%, and their power is
+0.1 mW above the record run's, still under release 1.0's 44.65 mW. Their IR
+drop was not run. Bounding the length of a reordered scan
 link, or buffering the long ones at their far end, would keep the repair's
 start above its result as in 1.0, but it was not tried.
 
@@ -557,12 +564,14 @@ repair put nothing on ``px_ready``'s net. On the record run's engine views:
 
 The worst path at sign-off is still ``px_ready`` to ``g_merge[1]``'s
 ``room``, now without a delay cell, and the ``px_ready`` ends keep 12.4 ps
-(``locked``) or more of hold at FF. Detailed routing left no violation.
+(``locked``) or more of hold at FF. Detailed routing left no violation, and
+sign-off's electrical group passed.
 
 Not traced or not run
 ---------------------
 
-Only the slack group of sign-off was run on the variants. How the held
+Of sign-off, only the slack and electrical groups were run on the variants
+(and the power group on the engine's). How the held
 drain buffers change the engine's placement was not traced. The launch of
 A's ``root_first[0]`` paths, 44.7 ps later in 1.1 than in 1.0, was not
 traced, although a long scan link on its output is likely. The block was

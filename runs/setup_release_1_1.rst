@@ -26,12 +26,12 @@ release 1.0 release run at 7af7da3 and the release 1.1 record run at
      - +41.7 ps
      - +33.4 ps
 
-In the engine the clock is not the cause. The worst paths of 1.1 lost 25 to
-140 ps of data delay, nearly all of it in their cells, because the setup
-repair of the clock tree stage kept a resizing of the whole engine in 1.1
-that it had taken back in 1.0. In that resizing 3,530 (A) and 4,446 (B) of
-the synthesized cells went from SLVT to LVT, on paths that met.
-In the block's revision B the limit is ``px_ready``, whose hold delay cell
+In the engine the clock is not the cause. The worst paths of 1.1 take 25 to
+140 ps more data delay than in 1.0, nearly all of it in their cells, because
+the setup repair of the clock tree stage kept a resizing of the whole engine
+in 1.1 that it had taken back in 1.0. Against 1.0's final netlists, 3,530 (A)
+and 4,446 (B) of the synthesized cells are LVT in 1.1 where they were SLVT,
+most of them on paths that met. In the block's revision B the limit is ``px_ready``, whose hold delay cell
 sits on the net that all of its loads share, and in 1.1 that cell is slower.
 
 Method
@@ -48,9 +48,10 @@ the 60 worst paths of 1.1 were timed again in 1.0 through the same cells.
 
 Below, 1.0 stands for the release 1.0 release run at 7af7da3 and 1.1 for the
 release 1.1 record run at 7082470. The flow's own stage figures are
-estimates (placement or global-route parasitics). The clock tree stage was also run again, from copies of the
-record run's and the release run's placed databases, with the stage script
-of 7082470 stopped before its repair, to read the estimate after each step.
+estimates (placement or global-route parasitics). The clock tree stage was
+also run again, from copies of the record run's and the release run's
+placed databases, with the stage script of 7082470 stopped before its
+repair, to read the estimate after each step.
 
 The engine
 ----------
@@ -169,9 +170,9 @@ adds slack).
    * - data delay in wires
      - +0.4
      - +0.6
-   * - hold cells on the paths, 1.0 and 1.1
-     - 0 and 0
-     - 0 and 0.2
+   * - delay of hold cells on the paths, 1.0 and 1.1
+     - 0.0 and 0.0
+     - 0.0 and 0.2
 
 The 60 worst paths of 1.1, timed through the same cells in 1.0, lost 60.7 ps
 each in B (from +109.9 to +49.2 ps on average). Per path, cells that went

@@ -169,11 +169,10 @@ the view's own modelling: the linear interpolation in its slew and load
 tables, the lumped capacitance that stands for each port's net, and the
 full adder's arc that the writer leaves out.
 
-The results of ``make check-views`` on the layouts of release 1.0, with
-the views written again and guarded at bed4ed0 (run record "Hand-off
-views: the optimistic px_ready setup and the guard"), are given below as
-the view's slack less the flat slack over every port check at SS and FF.
-A positive figure would be optimistic.
+The results of ``make check-views`` in the release run of release 1.1 (run
+record "Release 1.1") are given below as the view's slack less the flat
+slack over every port check at SS and FF. A positive figure would be
+optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -185,26 +184,26 @@ A positive figure would be optimistic.
      - result
    * - engine, A
      - 434 pins, 514 shapes
-     - -9.27 ps (``drn_data[212]``, FF, late clock to output) to -1.62 ps
-       (``drn_data[111]``, FF, early clock to output)
+     - -9.65 ps (``drn_data[232]``, FF, late clock to output) to -1.24 ps
+       (``drn_data[121]``, FF, early clock to output)
      - pass
    * - engine, B
      - 434 pins, 510 shapes
-     - -8.60 ps (``drn_data[4]``, SS, late clock to output) to -2.24 ps
-       (``drn_data[208]``, FF, early clock to output)
+     - -9.06 ps (``drn_data[141]``, FF, late clock to output) to -1.87 ps
+       (``drn_data[186]``, FF, early clock to output)
      - pass
    * - block, A
      - 590 pins, 687 shapes
-     - -9.18 ps (``px_data[248]``, FF, late clock to output) to -2.18 ps
-       (``px_data[7]``, SS, early clock to output)
+     - -8.84 ps (``px_valid``, SS, late clock to output) to -2.24 ps
+       (``px_data[42]``, SS, early clock to output)
      - pass
    * - block, B
      - 590 pins, 687 shapes
-     - -9.43 ps (``px_data[244]``, FF, late clock to output) to -1.68 ps
-       (``px_data[10]``, FF, early clock to output)
+     - -9.37 ps (``px_data[46]``, FF, late clock to output) to -1.75 ps
+       (``px_data[9]``, FF, early clock to output)
      - pass
 
-``px_ready``'s setup reads -4.20 ps at SS in revision A, against +2.80 ps
+``px_ready``'s setup reads -6.42 ps at SS in revision A, against +2.80 ps
 in release 1.0's unguarded view. A chip-level timing with these views is
 pessimistic by the guard at every port of both levels.
 
@@ -229,10 +228,10 @@ hand-off file that names the helper, on a missing or unreadable report and on
 a port that only one session reports. ``make check-handoff-sdc-negative``
 shows it failing on the engine's ``func`` file with its reference pin moved
 to another register, on the engine's source constraints given as a hand-off
-file and on a report that lacks one port. On the layouts of the release run
-(run record "Release 1.0"), ``make check-handoff-sdc`` at 04f8639 found the
-slacks of every port equal to the report's last digit (0.1 fs) in both
-revisions, and the negative target failed as it must.
+file and on a report that lacks one port. In the release run of release 1.1 (run
+record "Release 1.1"), ``make check-handoff-sdc`` found the slacks of every
+port equal to the report's last digit (0.1 fs) in both revisions, and the
+negative target failed as it must.
 
 Pins
 ----

@@ -1,11 +1,13 @@
-Release 1.1: the record run
-===========================
+Release 1.1
+===========
 
-Release 1.1 takes the hold buffers of release 1.0 out at their causes, from
-the same frozen RTL, synthesized netlists and limits. This record keeps the
-record run of 1.1. The release run, from a clean checkout of the record's
-commit with the release bars, ``make handoff`` and ``make check-views`` on
-both revisions, is still to be run.
+Release 1.1 is commit e198b4e. It takes the hold buffers of release 1.0 out
+at their causes, from the same frozen RTL, synthesized netlists and limits.
+Its record run, at 7082470, wrote ``runs/signoff.csv``, which e198b4e
+commits; nothing else changed between the two commits. The release run, in a
+clean checkout of e198b4e with the release bars, gave SIGNOFF PASS at all
+four levels, and ``make handoff``, ``make check-views`` and ``make
+check-handoff-sdc`` passed on both revisions in the same checkout.
 
 Changes since 1.0
 -----------------
@@ -83,11 +85,87 @@ cores and wrote ``runs/signoff.csv``. ``build/verdicts/summary``::
      - 1.65%
      - 228.8 mW
 
-Release 1.0 against the record run
-----------------------------------
+The release run
+---------------
 
-Release 1.0's figures are its release run's (7af7da3), the record run's are
-those of 7082470. Hold buffers and cells count the final DEF: hold buffers
+In a clean clone of e198b4e beside the locked files, with an empty
+``build/``, ``make signoff SIGNOFF_FLAGS=--release`` synthesized both levels,
+built each level of each revision to GDS, ran the sign-off command with its
+release bars whole on each level, one run at a time, the own checks on both
+routed revisions and the revision comparison. It took 2 hours 27 minutes on
+15 cores. Each run compared its figures with ``runs/signoff.csv`` as the
+record run wrote it. ``signoff/pending`` is empty at e198b4e, so nothing
+could stand open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - record
+     - setup (SS)
+     - hold (FF)
+     - static IR drop
+     - power
+     - run time
+   * - ``rast_engine-a``
+     - SIGNOFF PASS, 29 passed
+     - 18 of 18 items passed
+     - +36.1 ps
+     - +5.4 ps
+     - 0.51%
+     - 44.1 mW
+     - 29 minutes
+   * - ``rast_engine-b``
+     - SIGNOFF PASS, 29 passed
+     - 18 of 18 items passed
+     - +41.2 ps
+     - +7.9 ps
+     - 0.38%
+     - 44.2 mW
+     - 31 minutes
+   * - ``scrubbird_rast-a``
+     - SIGNOFF PASS, 30 passed
+     - 19 of 19 items passed
+     - +83.5 ps
+     - +6.2 ps
+     - 1.90%
+     - 228.1 mW
+     - 42 minutes
+   * - ``scrubbird_rast-b``
+     - SIGNOFF PASS, 30 passed
+     - 19 of 19 items passed
+     - +33.4 ps
+     - +6.6 ps
+     - 1.65%
+     - 228.8 mW
+     - 39 minutes
+
+Each report gives ``"release": true``. ``build/verdicts/summary``::
+
+    rast_engine-b: SIGNOFF PASS rast_engine-b: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    rast_engine-a: SIGNOFF PASS rast_engine-a: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    scrubbird_rast-b: SIGNOFF PASS scrubbird_rast-b: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    check-own-b: PASS
+    scrubbird_rast-a: SIGNOFF PASS scrubbird_rast-a: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    check-own-a: PASS
+    compare-revisions: PASS
+
+Against the record run each level passes one check more, the record, which
+a recording run does not judge. The synthesized netlists and the four final
+DEFs have the same checksums as the record run's, so every figure of the
+release run equals the record run's (``runs/runs.csv`` rows route-69 to
+route-72, which get no new rows), and the own checks' lines and the revision
+comparison below are the same in both. The mutant checks caught 27
+of 30 and 18 of 20 control mutants in the engine and 29 of 30 and 19 of 20
+at the top level, and coverage was 99.1% of lines and 98.6% of branches in
+the engine and 99.0% and 98.6% at the top level, as in release 1.0.
+
+Release 1.0 against release 1.1
+-------------------------------
+
+Release 1.0's figures are its release run's (7af7da3), release 1.1's those
+of its release run (e198b4e), equal to its record run's (7082470). Hold buffers and cells count the final DEF: hold buffers
 are the cells named ``hold`` and a number, which every hold repair gives
 its cells, and placed cells leave out taps, fill, decaps and the macros, as
 the sign-off command's ``placed_cells`` does. The block's figures take the
@@ -172,9 +250,11 @@ sign-off's parasitics, in the same run.
 Own checks
 ----------
 
-``make -k CHECK_STAGE=final check-own`` in the same run, revision A and
-revision B (the bench runs with the unit checks bound, 12 of 12 in each, and
-the two four-state reset runs passed too; their lines are left out):
+``make -k CHECK_STAGE=final check-own`` passed in the record run and in the
+release run, revision A and revision B, with the same lines but for the
+simulation times. The bench runs with the unit checks bound, 12 of 12 in
+each, and the two four-state reset runs passed too; their lines are left
+out. The record run's:
 
 .. code-block:: text
 
@@ -213,11 +293,11 @@ The revision comparison (``make compare-revisions``) passed:
 Hand-off views and constraints
 ------------------------------
 
-Not yet from the record's checkout. In the working checkout, on layouts of
-71426bf, whose final DEFs have the same checksums as the record run's,
-``make REV=a handoff-rev`` and ``make REV=b handoff-rev`` built the hand-off
-files, and ``make check-views``, ``make check-handoff-sdc`` and, in revision
-A, both negative targets passed:
+In the release checkout, after the release run, ``make REV=a handoff-rev``
+and ``make REV=b handoff-rev``, the two steps of ``make handoff``, built the
+44 files of ``build/handoff/`` (eleven per level and revision, listed in the
+integration notes), and ``make check-views`` and ``make check-handoff-sdc``
+passed on both revisions:
 
 .. code-block:: text
 
@@ -239,4 +319,54 @@ A, both negative targets passed:
    PASS handoff sdc scrubbird_rast_func: 586 ports at SS,FF, largest difference 0.0000 ps setup and 0.0000 ps hold, 146 checks unconstrained in both
    PASS handoff sdc scrubbird_rast_shift: 586 ports at SS,FF, largest difference 0.0000 ps setup and 0.0000 ps hold, 146 checks unconstrained in both
    PASS handoff sdc: 4 pairs of reports agree within 0.1 ps
+
+No port check of a hand-off view is optimistic against flat timing of its
+routed level: the views lie 1.2 to 9.7 ps on the pessimistic side, within the
+guard and the 3 ps allowed beyond it. Each Liberty view was written with one
+corner loaded; the fast view's clock-to-output times are the fast corner's
+(``drn_last`` of the engine in revision A from 180.8 ps, against 303.9 ps in
+the slow view). The negative targets of both checks passed on both
+revisions in the same checkout after the release (below).
+
+After the release
+-----------------
+
+d10b403 and 8a637f7 change the own checks only. ``make check-clock`` and
+``make check-flat`` read sign-off's parasitics of the routed layout from
+``build/signoff/``, and had taken an older run's parasitics without a word
+when the layout had changed since. They now fail unless each sign-off
+report lists the checksum of the DEF that the check reads and the
+parasitics give wires to every driver with a load. On a placed layout,
+``make check-flat`` judges the paths with ideal clocks, and ``make
+check-clock`` fails with its reason. 11fa186 adds the run record "Setup
+slack in release 1.1" and 33c661b the README's account of it.
+
+In the release checkout pulled to 33c661b, no stage of the flow ran again.
+``make -k CHECK_STAGE=final check-own`` passed on both revisions with the
+figures above, the new ``parasitics source`` lines among them::
+
+    PASS parasitics source: 2 runs read the layouts checked
+    PASS clock: insertion 508.8 ps (limit 600), clk skew 34.2 ps (limit 100); routed layout: extracted parasitics
+    PASS flat timing: ... setup WNS 215.8 ps (SS func), ... hold WNS 20.9 ps (FF func), ...
+
+``make CHECK_STAGE=final check-own-negative``, ``make check-views-negative``
+and ``make check-handoff-sdc-negative`` passed on both revisions. Each
+negative target sees its check fail on a bad input; the two new ones::
+
+    FAIL flat timing: parasitics of another layout in build/checks/a/flat/final/foreign/FF_func.rpt: 2880 drivers with loads have no wires, 16000 only some
+    FAIL parasitics source: build/checks/a/parasitics_source_negative/report.json read another build/rast_engine/a/final.def
+    FAIL flat timing: parasitics of another layout in build/checks/b/flat/final/foreign/FF_func.rpt: 5108 drivers with loads have no wires, 15930 only some
+    FAIL parasitics source: build/checks/b/parasitics_source_negative/report.json read another build/rast_engine/b/final.def
+
+What the release leaves open
+----------------------------
+
+Nothing stands in ``signoff/pending``, and every target of the job is met in
+both revisions. The README's "Known weaknesses" list what remains: the top
+level's global routing hands on at most two gcell edges one track over, the
+hold margins rest on release 1.0's layouts, the engine lost 12 to 18 ps of
+setup against 1.0 (traced, with two fixes tried outside the flow and not in
+this release), revision B's engine needs 984 hold buffers against 696 in A,
+and the hand-off views carry a guard sized from two layouts, while the
+engine's views that the flow and the sign-off read carry none.
 

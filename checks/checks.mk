@@ -292,7 +292,7 @@ compare-revisions-negative:
 # moves the delay of the port's driving cell. Each is about a picosecond.
 VIEW_MARGIN_PS := 0
 VIEW_TOLERANCE_PS := 3
-VIEW_CORNERS := SS FF
+VIEW_CORNERS := SS TT FF
 VIEW_PORTS_$(ENGINE) := rec_* drn_* stat_*
 VIEW_PORTS_$(TOP) := gl_* px_* h* irq
 VIEWS_DIR := $(CHECKS)/views

@@ -144,7 +144,7 @@ Checking the views
 both levels against the routed layout. It compares each abstract's outline and
 pins (name, direction, layer and rectangle) with the final DEF, and the
 block's supply pins with its M9 straps in the DEF's special wiring. It then
-times each level at SS and FF twice under its ``func`` constraints, once flat
+times each level at SS, TT and FF twice under its ``func`` constraints, once flat
 from the hand-off netlists and parasitics (the block with its engines) and
 once as a single instance of the timing view. In both sessions every port
 delay is taken from the clock edge at the port, since only the flat design has
@@ -207,8 +207,11 @@ optimistic.
 in release 1.0's unguarded view. A chip-level timing with these views is
 pessimistic by the guard at every port of both levels.
 
-The check does not compare the TT views with flat timing, the GDS with the
-abstract, or the pin lists with the DEF.
+After the release the check also compares the TT views. On the release
+run's layouts it then passed in both revisions over 2,382 port checks of the
+engine and 2,814 of the block at SS, TT and FF, from -9.69 ps to -1.24 ps,
+with none optimistic. The check does not compare the GDS with the abstract,
+or the pin lists with the DEF.
 
 Checking the constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -339,7 +339,8 @@ report lists the checksum of the DEF that the check reads and the
 parasitics give wires to every driver with a load. On a placed layout,
 ``make check-flat`` judges the paths with ideal clocks, and ``make
 check-clock`` fails with its reason. 11fa186 adds the run record "Setup
-slack in release 1.1" and 33c661b the README's account of it.
+slack in release 1.1" and 33c661b the README's account of it. The commit
+that follows this record's adds the TT views to ``make check-views``.
 
 In the release checkout pulled to 33c661b, no stage of the flow ran again.
 ``make -k CHECK_STAGE=final check-own`` passed on both revisions with the
@@ -348,6 +349,14 @@ figures above, the new ``parasitics source`` lines among them::
     PASS parasitics source: 2 runs read the layouts checked
     PASS clock: insertion 508.8 ps (limit 600), clk skew 34.2 ps (limit 100); routed layout: extracted parasitics
     PASS flat timing: ... setup WNS 215.8 ps (SS func), ... hold WNS 20.9 ps (FF func), ...
+
+With the TT views added to ``make check-views`` after that, the check passed
+on the same layouts in both revisions at SS, TT and FF::
+
+    PASS views timing: 2382 port checks at SS, TT, FF, view - flat from -9.69 ps (TT max drn_data[159]) to -1.24 ps (FF min drn_data[121]); ...
+    PASS views timing: 2814 port checks at SS, TT, FF, view - flat from -8.96 ps (TT max px_addr[15]) to -2.19 ps (TT min px_data[22]); ...
+    PASS views timing: 2382 port checks at SS, TT, FF, view - flat from -9.13 ps (TT max drn_data[203]) to -1.81 ps (TT min drn_data[116]); ...
+    PASS views timing: 2814 port checks at SS, TT, FF, view - flat from -9.56 ps (TT max px_data[9]) to -1.75 ps (FF min px_data[9]); ...
 
 ``make CHECK_STAGE=final check-own-negative``, ``make check-views-negative``
 and ``make check-handoff-sdc-negative`` passed on both revisions. Each

@@ -339,8 +339,8 @@ report lists the checksum of the DEF that the check reads and the
 parasitics give wires to every driver with a load. On a placed layout,
 ``make check-flat`` judges the paths with ideal clocks, and ``make
 check-clock`` fails with its reason. 11fa186 adds the run record "Setup
-slack in release 1.1" and 33c661b the README's account of it. The commit
-that follows this record's adds the TT views to ``make check-views``.
+slack in release 1.1" and 33c661b the README's account of it. c9d39bd adds
+the TT views to ``make check-views``.
 
 In the release checkout pulled to 33c661b, no stage of the flow ran again.
 ``make -k CHECK_STAGE=final check-own`` passed on both revisions with the

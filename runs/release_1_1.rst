@@ -151,27 +151,28 @@ Each report gives ``"release": true``. ``build/verdicts/summary``::
     check-own-a: PASS
     compare-revisions: PASS
 
-Against the record run each level passes one check more, the record, which
-a recording run does not judge. The synthesized netlists and the four final
+Against the record run each level passes one check more, the record, which a
+recording run does not judge. The synthesized netlists and the four final
 DEFs have the same checksums as the record run's, so every figure of the
 release run equals the record run's (``runs/runs.csv`` rows route-69 to
 route-72, which get no new rows), and the own checks' lines and the revision
-comparison below are the same in both. The mutant checks caught 27
-of 30 and 18 of 20 control mutants in the engine and 29 of 30 and 19 of 20
-at the top level, and coverage was 99.1% of lines and 98.6% of branches in
-the engine and 99.0% and 98.6% at the top level, as in release 1.0.
+comparison below are the same in both. The mutant checks caught 27 of 30 and
+18 of 20 control mutants in the engine and 29 of 30 and 19 of 20 at the top
+level, and coverage was 99.1% of lines and 98.6% of branches in the engine
+and 99.0% and 98.6% at the top level, as in release 1.0.
 
 Release 1.0 against release 1.1
 -------------------------------
 
 Release 1.0's figures are its release run's (7af7da3), release 1.1's those
-of its release run (e198b4e), equal to its record run's (7082470). Hold buffers and cells count the final DEF: hold buffers
-are the cells named ``hold`` and a number, which every hold repair gives
-its cells, and placed cells leave out taps, fill, decaps and the macros, as
-the sign-off command's ``placed_cells`` does. The block's figures take the
-engine four times. Power, slack and IR drop are the sign-off command's;
-insertion and skew across the hierarchy are ``make check-clock``'s on
-sign-off's parasitics, in the same run.
+of its release run (e198b4e), equal to its record run's (7082470). Hold
+buffers and cells count the final DEF: hold buffers are the cells named
+``hold`` and a number, which every hold repair gives its cells, and placed
+cells leave out taps, fill, decaps and the macros, as the sign-off command's
+``placed_cells`` does. The block's figures take the engine four times.
+Power, slack and IR drop are the sign-off command's; insertion and skew
+across the hierarchy are ``make check-clock``'s on sign-off's parasitics, in
+the same run.
 
 .. list-table::
    :header-rows: 1

@@ -69,11 +69,11 @@ stands for ``rast_engine`` or ``scrubbird_rast``.
        M6 in the engine, M1 to M9 in the block). The engine's supply pins are
        its M6 straps, the block's are its M9 straps, on which the chip's mesh
        lands.
-* - timing views
-  - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``
-  - ``views-engine-final``, ``views-top``, guarded by ``handoff``
-  - timing of the level as one cell at each corner, with a guard towards
-    pessimism (below)
+   * - timing views
+     - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``
+     - ``views-engine-final``, ``views-top``, guarded by ``handoff``
+     - timing of the level as one cell at each corner, with a guard towards
+       pessimism (below)
    * - pin list
      - ``pins.csv``
      - ``handoff``

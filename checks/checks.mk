@@ -329,6 +329,29 @@ check-views:
 	$(call view_check,$(ENGINE),$(ENGINE_LAYOUT),$(VIEW_ENGINE_NETLIST))
 	$(call view_check,$(TOP),$(TOP_LAYOUT),$(VIEW_TOP_NETLISTS),$(VIEW_TOP_FLAT))
 
+# each level's hand-off GDS against its abstract: outline, pin shapes and labels
+GDS_CHECK = klayout -zz -r checks/gds_pins.py -rd tech=$(LYT) -rd checks=checks
+check-gds:
+	status=0; \
+	for level in $(ENGINE) $(TOP); do \
+	    $(GDS_CHECK) -rd gds=$(VIEW_HANDOFF)/$$level/$$level.gds -rd lef=$(VIEW_HANDOFF)/$$level/$$level.lef \
+	        -rd macro=$$level || status=1; \
+	done; exit $$status
+
+# the engine's abstract with one rectangle of drn_valid moved by 0.2 um
+GDS_BAD := $(CHECKS)/gds_negative
+check-gds-negative:
+	mkdir -p $(GDS_BAD)
+	perl -pe '$$in = 1 if /^\s*PIN drn_valid\s*$$/; $$in = 0 if /^\s*END drn_valid\s*$$/; \
+	    s/RECT\s+(\S+)\s+(\S+)\s+(\S+)/sprintf("RECT %.3f %s %.3f", $$1 + 0.2, $$2, $$3 + 0.2)/e if $$in && /RECT/' \
+	    $(VIEW_HANDOFF)/$(ENGINE)/$(ENGINE).lef > $(GDS_BAD)/$(ENGINE).lef
+	! cmp -s $(VIEW_HANDOFF)/$(ENGINE)/$(ENGINE).lef $(GDS_BAD)/$(ENGINE).lef
+	! $(GDS_CHECK) -rd gds=$(VIEW_HANDOFF)/$(ENGINE)/$(ENGINE).gds -rd lef=$(GDS_BAD)/$(ENGINE).lef \
+	    -rd macro=$(ENGINE) > $(GDS_BAD)/check.log
+	cat $(GDS_BAD)/check.log
+	grep -q "^  drn_valid: no M5 pin shape" $(GDS_BAD)/check.log
+	grep -q "^  1 pin shapes in the GDS that the abstract lacks" $(GDS_BAD)/check.log
+
 # The block's abstract with the direction of gl_valid turned, and its slow
 # Liberty twice: with its setup constraints and clock-to-output times smaller
 # by a tenth of each value's size, which makes the view optimistic, and with
@@ -366,7 +389,7 @@ check-views-negative:
 	grep -q "^FAIL views timing: 0 port checks optimistic beyond the margin, [1-9][0-9]* pessimistic" \
 	    $(VIEWS_BAD)/pessimistic.log
 
-.PHONY: check-views check-views-negative
+.PHONY: check-views check-views-negative check-gds check-gds-negative
 
 # Hand-off constraints against the level's own: each level and mode is timed
 # at SS and FF in one session under its constraints with the sign-off

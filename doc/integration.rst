@@ -210,8 +210,23 @@ pessimistic by the guard at every port of both levels.
 After the release the check also compares the TT views. On the release
 run's layouts it then passed in both revisions over 2,382 port checks of the
 engine and 2,814 of the block at SS, TT and FF, from -9.69 ps to -1.24 ps,
-with none optimistic. The check does not compare the GDS with the abstract,
-or the pin lists with the DEF.
+with none optimistic. The check does not compare the pin lists with the DEF.
+
+``make check-gds`` (``REV=a`` or ``REV=b``) reads each level's hand-off GDS
+with the layout viewer and compares it with the abstract: the top cell's
+extent against the outline, each pin rectangle against a pin shape of the
+same layer, a label with the pin's name on one of each pin's shapes, and no
+pin shape that the abstract lacks. ``make check-gds-negative`` shows it
+failing on the engine's abstract with one rectangle of ``drn_valid`` moved
+by 0.2 um. On release 1.1's layouts the engine passes in both revisions
+(514 and 510 pin shapes). The block fails in both: its GDS carries no pin
+shapes or labels on the M9 straps that its abstract gives as ``VDD`` and
+``VSS``, and its extent reaches 23 nm beyond the outline on the north and
+south edges (the rails of the rows at those edges, the decap cells' wells
+and the M5 stripes' ends) and 48 nm on the east edge (a filler cell's pin
+label). Until a later release mends it, the chip labels the block's M9
+straps in its own GDS and keeps 23 nm more than its spacing rules from the
+block's edges.
 
 Checking the constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~

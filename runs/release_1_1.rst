@@ -341,7 +341,8 @@ parasitics give wires to every driver with a load. On a placed layout,
 ``make check-flat`` judges the paths with ideal clocks, and ``make
 check-clock`` fails with its reason. 11fa186 adds the run record "Setup
 slack in release 1.1" and 33c661b the README's account of it. c9d39bd adds
-the TT views to ``make check-views``.
+the TT views to ``make check-views``, and 92ee49d adds ``make check-gds``,
+which compares each hand-off GDS with its abstract.
 
 In the release checkout pulled to 33c661b, no stage of the flow ran again.
 ``make -k CHECK_STAGE=final check-own`` passed on both revisions with the
@@ -358,6 +359,18 @@ on the same layouts in both revisions at SS, TT and FF::
     PASS views timing: 2814 port checks at SS, TT, FF, view - flat from -8.96 ps (TT max px_addr[15]) to -2.19 ps (TT min px_data[22]); ...
     PASS views timing: 2382 port checks at SS, TT, FF, view - flat from -9.13 ps (TT max drn_data[203]) to -1.81 ps (TT min drn_data[116]); ...
     PASS views timing: 2814 port checks at SS, TT, FF, view - flat from -9.56 ps (TT max px_data[9]) to -1.75 ps (FF min px_data[9]); ...
+
+``make check-gds`` on the same hand-off files passed for the engine and
+failed for the block in both revisions (README, "Known weaknesses")::
+
+    PASS views gds: rast_engine GDS build/handoff/a/rast_engine/rast_engine.gds against the abstract ...: outline 202.230 x 113.130 um, 514 of 514 pin shapes of 434 pins found with their labels
+    FAIL views gds: 102 differences; scrubbird_rast GDS build/handoff/a/scrubbird_rast/scrubbird_rast.gds against the abstract ...: outline 504.900 x 252.450 um, 588 of 687 pin shapes of 590 pins found with their labels
+    PASS views gds: rast_engine GDS build/handoff/b/rast_engine/rast_engine.gds against the abstract ...: outline 207.252 x 106.650 um, 510 of 510 pin shapes of 434 pins found with their labels
+    FAIL views gds: 102 differences; scrubbird_rast GDS build/handoff/b/scrubbird_rast/scrubbird_rast.gds against the abstract ...: outline 504.900 x 239.490 um, 588 of 687 pin shapes of 590 pins found with their labels
+
+The block's differences are the top cell's extent (504.948 x 252.496 um
+from y = -0.023 um in A), 99 M9 supply strap shapes without a pin shape,
+and no label for ``VDD`` and ``VSS``. ``make check-gds-negative`` passed.
 
 ``make CHECK_STAGE=final check-own-negative``, ``make check-views-negative``
 and ``make check-handoff-sdc-negative`` passed on both revisions. Each
@@ -377,6 +390,9 @@ level's global routing hands on at most two gcell edges one track over, the
 hold margins rest on release 1.0's layouts, the engine lost 12 to 18 ps of
 setup against 1.0 (traced, with two fixes tried outside the flow and not in
 this release), revision B's engine needs 984 hold buffers against 696 in A,
-and the hand-off views carry a guard sized from two layouts, while the
-engine's views that the flow and the sign-off read carry none.
+the hand-off views carry a guard sized from two layouts, while the
+engine's views that the flow and the sign-off read carry none, and the
+block's hand-off GDS lacks pin shapes and labels on its supply straps and
+reaches up to 23 nm beyond its outline, which ``make check-gds`` found after
+the release.
 

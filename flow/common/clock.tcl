@@ -77,9 +77,10 @@ proc clock_leaves {block port} {
 }
 
 # Each memory gets a leaf buffer of its own beside its clock pins, fed from
-# the net that feeds the nearest register leaf, so that it is clocked with the
-# registers around it. On a register leaf its pins, 25 fF each, would slow
-# that leaf's edges several times over.
+# the net that feeds the nearest register leaf, or from some buffers above it,
+# so that it is clocked with or a little ahead of the registers around it. On
+# a register leaf its pins, 25 fF each, would slow that leaf's edges several
+# times over.
 proc attach_macro_clocks {block detached port {levels_up 0}} {
   set leaves [clock_leaves $block $port]
   if {[llength $leaves] == 0} {
@@ -109,14 +110,7 @@ proc attach_macro_clocks {block detached port {levels_up 0}} {
         set nearest $inst
       }
     }
-    set feed [[input_iterm $nearest] getNet]
-    for {set level 0} {$level < $levels_up} {incr level} {
-      set driver [net_driver $feed]
-      if {$driver eq "NULL" || ![single_input_cell [$driver getInst]]} {
-        break
-      }
-      set feed [[input_iterm [$driver getInst]] getNet]
-    }
+    set feed [clock_net_above [[input_iterm $nearest] getNet] $levels_up]
     set buffer_name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} $name _]"
     set buffer [odb::dbInst_create $block [$nearest getMaster] $buffer_name]
     set net [odb::dbNet_create $block "${buffer_name}_net"]
@@ -381,20 +375,4 @@ proc clock_net_above {net levels} {
     set net [[input_iterm [$driver getInst]] getNet]
   }
   return $net
-}
-
-# The memories' own clock buffers, which drive nothing else, are fed from
-# some levels higher in the tree.
-proc lift_macro_clocks {iterms levels} {
-  set buffers [dict create]
-  foreach iterm $iterms {
-    set buffer [[net_driver [$iterm getNet]] getInst]
-    dict set buffers [$buffer getName] $buffer
-  }
-  dict for {name buffer} $buffers {
-    set feed [clock_net_above [[input_iterm $buffer] getNet] $levels]
-    [input_iterm $buffer] disconnect
-    [input_iterm $buffer] connect $feed
-    puts "$name: fed from [$feed getName]"
-  }
 }

@@ -74,7 +74,7 @@ set restitch_deadband 5.0
 set restitch_gate_penalty 20.0
 # The engine's memories take their clock two buffers up the tree from the
 # nearest register leaf, since their inputs need 50 ps of hold.
-set macro_clock_levels 2
+set engine_memory_clock_lift 2
 # A clock gate moves up the tree for inputs' hold only while setup keeps this.
 set gate_setup_floor 20.0
 # Without padding, hold is repaired to a margin that covers the estimate's

@@ -16,7 +16,7 @@ detailed_placement
 # tree
 set memory_clocks [detach_macro_clocks $block $memory_masters]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer {*}$::env(CTS_ARGS)
-attach_macro_clocks $block $memory_clocks clk $macro_clock_levels
+attach_macro_clocks $block $memory_clocks clk $engine_memory_clock_lift
 global_connect
 
 # Port budgets count from the mean arrival at the registers, which exists

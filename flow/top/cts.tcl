@@ -99,11 +99,10 @@ detailed_placement
 # trunk, and balances it against the trunk and the engines' own insertion
 # delay, which their timing views give.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer {*}$::env(CTS_ARGS)
-attach_macro_clocks $block $memory_clocks clk
 
 # The memories' 50 ps hold time on their inputs is met by a clock from
 # higher in the tree rather than by buffers. Their read paths gain as much.
-lift_macro_clocks $memory_clocks $top_memory_clock_lift
+attach_macro_clocks $block $memory_clocks clk $top_memory_clock_lift
 global_connect
 
 set ::clock_tree_built 1

@@ -24,6 +24,13 @@ set channel_rows 37
 set channel_sites 185
 set north_cut_share 0.05
 set top_layers {M1 M7}
+# The rows and the grid stand back from the die edges. The kit's cells reach
+# 22 nm above and below their rows and a filler's label 48 nm past its width,
+# the rails half their width past the row, and the M5 straps 23 nm past the
+# last rail. Two rows keep each row's orientation and each rail's net where
+# they were, and ten sites make the same distance at the sides.
+set top_setback_rows 2
+set top_setback_sites 10
 set top_macro_halo 1.08
 set engine_orientation {u_engine0 MX u_engine1 R180 u_engine2 R0 u_engine3 MY}
 set parambuf_master fakeram_256x128

@@ -42,15 +42,29 @@ proc macro_size {block name} {
   return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
+# The macro placer keeps macros inside the core, and the engines and hub
+# memories reach the die edges, beyond the core's set-back.
 proc place_fixed {name x y orient} {
-  place_macro -macro_name $name -location [list [um $x] [um $y]] -orientation $orient -exact
-  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+  set inst [[ord::get_db_block] findInst $name]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  if {[$box xMin] != $x || [$box yMin] != $y} {
+    error "$name lies at [$box xMin] [$box yMin], not at $x $y"
+  }
 }
 
 # die and rows
 set width [dict get $size die_w]
 set height [dict get $size die_h]
-initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+set setback_x [expr {$top_setback_sites * $site_width}]
+set setback_y [expr {$top_setback_rows * $row_height}]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
+  -core_area [list $setback_x $setback_y [expr {$width - $setback_x}] [expr {$height - $setback_y}]]
 kit_tracks
 
 # Engines in a 2 x 2 array east of the hub, above the south strip, with the

@@ -115,3 +115,47 @@ proc report_hold_classes {name margin_ps} {
   close $out
   puts "$name: $total_failing hold endpoints below 0, $total below $margin_ps ps"
 }
+
+# An input port whose net forks to registers that miss hold and to others
+# that need its setup slack gets a delay cell before each missing end alone.
+# The repair would put its cells after the port buffer, where every branch
+# carries them. Each cell grows through the given sizes until its end meets
+# the margin or the largest stands.
+proc delay_failing_branches {block margin_ps cells} {
+  set lines {}
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set port [get_ports [$bterm getName]]
+    set failing [find_timing_paths -path_delay min -from $port -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $margin_ps]
+    if {[llength $failing] == 0} {
+      continue
+    }
+    set all [find_timing_paths -path_delay min -from $port -group_path_count 100000 -endpoint_path_count 1]
+    if {[llength $failing] == [llength $all]} {
+      continue
+    }
+    foreach path_end $failing {
+      set pin [$path_end pin]
+      set name [get_full_name $pin]
+      set before [expr {[$path_end slack] * 1e12}]
+      set inst [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [list $name] \
+        -buffer_name hold_branch -net_name hold_branch]
+      foreach cell $cells {
+        replace_cell $inst $cell
+        estimate_parasitics -placement
+        set slack [expr {[[lindex [find_timing_paths -path_delay min -to $pin] 0] slack] * 1e12}]
+        if {$slack >= $margin_ps} {
+          break
+        }
+      }
+      incr count
+      lappend lines [format "%s: %s before %s, hold %.1f -> %.1f ps" [$bterm getName] $cell $name $before $slack]
+    }
+  }
+  lappend lines "$count delay cells"
+  return $lines
+}

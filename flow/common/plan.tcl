@@ -91,6 +91,7 @@ set gate_setup_floor 20.0
 set top_hold_margin 5.0
 set top_eco_hold_margin 7.0
 set top_hold_delay_cells {HB*xp67_ASAP7_75t_L}
+set top_branch_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # The memories are clocked from this many levels above their own leaves.
 set top_memory_clock_lift 3
 # gcell edges one track over that the top level's global routing may leave

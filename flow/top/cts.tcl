@@ -115,9 +115,14 @@ report_top_hold_classes cts_unrepaired 0.0
 
 # repair
 set before [instance_names $block]
+# The kit's delay cells, each worth two or three buffers, serve hold alone.
+unset_dont_use $top_hold_delay_cells
+foreach line [delay_failing_branches $block $top_hold_margin $top_branch_delay_cells] {
+  puts "branch delay: $line"
+}
+set_dont_use $top_hold_delay_cells
 repair_design
 repair_timing -setup
-# The kit's delay cells, each worth two or three buffers, serve hold alone.
 unset_dont_use $top_hold_delay_cells
 repair_hold_to $top_hold_margin
 set_dont_use $top_hold_delay_cells

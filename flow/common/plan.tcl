@@ -94,8 +94,6 @@ set top_hold_delay_cells {HB*xp67_ASAP7_75t_L}
 set top_branch_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # The memories are clocked from this many levels above their own leaves.
 set top_memory_clock_lift 3
-# gcell edges one track over that the top level's global routing may leave
-set top_overflow_edges 2
 set memory_masters {fakeram* fakeregfile*}
 set port_buffer BUFx4_ASAP7_75t_L
 set trunk_step 60.0

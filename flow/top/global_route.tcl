@@ -46,32 +46,10 @@ report_top_hold_classes global_route 0.0
 report_new_buffers global_route $before
 puts "global_route: worst hold slack [format %.1f [worst_slack -min]] ps"
 
-# Detailed routing starts from routes without overflow, or with at most
-# top_overflow_edges gcell edges each one track over. With the block's
-# changes of release 1.1 such single edges came and went with every layout,
-# in the pixel writer's strip beside the south pins and at the west side, at
-# adjustments from 0.15 down to 0.08; each left raw tracks free, and the
-# detailed router and the sign-off's routing and DRC checks judge them. The
-# router writes the report only where edges are over, after the first routes
-# or the update after repair, and a result beyond the allowance is kept
-# under another name for a look at it.
+# Detailed routing starts only from routes without overflow; a congested
+# result is kept under another name for a look at its report.
 if {[file exists $results/congestion.rpt]} {
-  set edges 0
-  set worst 0
-  set file [open $results/congestion.rpt]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {congestion:([0-9]+)} $line -> over]} {
-      incr edges
-      set worst [expr {max($worst, $over)}]
-    }
-  }
-  close $file
-  if {$edges > $top_overflow_edges || $worst > 1} {
-    save_stage global_route_congested
-    error "global routing leaves $edges gcell edges over capacity, by up to $worst tracks: see $results/congestion.rpt"
-  }
-  puts "global_route: $edges gcell edges one track over capacity, within the allowance of $top_overflow_edges"
-} else {
-  puts "global_route: no gcell edge over capacity"
+  save_stage global_route_congested
+  error "global routing leaves overflow: see $results/congestion.rpt"
 }
 save_stage global_route

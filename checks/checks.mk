@@ -391,6 +391,39 @@ check-views-negative:
 
 .PHONY: check-views check-views-negative check-gds check-gds-negative
 
+# each level's hand-off pin list against the final DEF that it was written from
+
+# $(call pin_layout,level,pin list,def)
+pin_layout = python3 -B checks/pin_lists.py layout --level $(1) --pins $(2) --def $(3)
+
+check-pins:
+	status=0; \
+	$(call pin_layout,$(ENGINE),$(VIEW_HANDOFF)/$(ENGINE)/pins.csv,$(ENGINE_LAYOUT)/final.def) || status=1; \
+	$(call pin_layout,$(TOP),$(VIEW_HANDOFF)/$(TOP)/pins.csv,$(TOP_LAYOUT)/final.def) || status=1; \
+	exit $$status
+
+# the engine's list with the row of drn_valid moved by 0.2 um, and the
+# block's without the row of gl_credit
+PINS_BAD := $(CHECKS)/pins_negative
+check-pins-negative:
+	rm -rf $(PINS_BAD)
+	mkdir -p $(PINS_BAD)
+	awk -F, -v OFS=, '$$1 == "drn_valid" {$$5 = sprintf("%.3f", $$5 + 0.2)} {print}' \
+	    $(VIEW_HANDOFF)/$(ENGINE)/pins.csv > $(PINS_BAD)/moved.csv
+	! cmp -s $(VIEW_HANDOFF)/$(ENGINE)/pins.csv $(PINS_BAD)/moved.csv
+	! $(call pin_layout,$(ENGINE),$(PINS_BAD)/moved.csv,$(ENGINE_LAYOUT)/final.def) > $(PINS_BAD)/moved.log
+	cat $(PINS_BAD)/moved.log
+	grep -q "^  DEF shape without its row: drn_valid output M5" $(PINS_BAD)/moved.log
+	grep -q "^  row without a DEF shape: drn_valid output M5" $(PINS_BAD)/moved.log
+	grep -v "^gl_credit," $(VIEW_HANDOFF)/$(TOP)/pins.csv > $(PINS_BAD)/dropped.csv
+	! cmp -s $(VIEW_HANDOFF)/$(TOP)/pins.csv $(PINS_BAD)/dropped.csv
+	! $(call pin_layout,$(TOP),$(PINS_BAD)/dropped.csv,$(TOP_LAYOUT)/final.def) > $(PINS_BAD)/dropped.log
+	cat $(PINS_BAD)/dropped.log
+	grep -q "^FAIL pin list $(TOP): 1 of the DEF.s shapes without a row, 0 rows" $(PINS_BAD)/dropped.log
+	grep -q "^  DEF shape without its row: gl_credit output M4" $(PINS_BAD)/dropped.log
+
+.PHONY: check-pins check-pins-negative
+
 # Hand-off constraints against the level's own: each level and mode is timed
 # at SS and FF in one session under its constraints with the sign-off
 # command's helper, and in another under the hand-off copy without it. The

@@ -210,7 +210,7 @@ pessimistic by the guard at every port of both levels.
 After the release the check also compares the TT views. On the release
 run's layouts it then passed in both revisions over 2,382 port checks of the
 engine and 2,814 of the block at SS, TT and FF, from -9.69 ps to -1.24 ps,
-with none optimistic. The check does not compare the pin lists with the DEF.
+with none optimistic.
 
 ``make check-gds`` (``REV=a`` or ``REV=b``) reads each level's hand-off GDS
 with the layout viewer and compares it with the abstract: the top cell's
@@ -227,6 +227,19 @@ and the M5 stripes' ends) and 48 nm on the east edge (a filler cell's pin
 label). Until a later release mends it, the chip labels the block's M9
 straps in its own GDS and keeps 23 nm more than its spacing rules from the
 block's edges.
+
+``make check-pins`` (``REV=a`` or ``REV=b``) holds each level's hand-off pin
+list to the final DEF that it was written from. Every pin shape of the DEF
+must stand in exactly one row with the same name, direction, edge, layer and
+rectangle, to the database unit, and the list may hold no other row. The DEF
+is read with the reader of the abstract check, whose agreement with the
+router's abstract covers that reader. ``make check-pins-negative`` shows the
+check failing on a copy of the engine's list with the row of ``drn_valid``
+moved by 0.2 um and on a copy of the block's list without the row of
+``gl_credit``. On release 1.1's layouts, built again to the final DEF in a
+checkout of e198b4e, the check passed in both revisions: 514 (A) and 510 (B)
+rows of the engine and 588 of the block, each equal to its DEF, and the
+negative target failed as it must.
 
 Checking the constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~

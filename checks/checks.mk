@@ -391,10 +391,20 @@ check-views-negative:
 
 .PHONY: check-views check-views-negative check-gds check-gds-negative
 
-# each level's hand-off pin list against the final DEF that it was written from
+# Each level's hand-off pin list against the final DEF that it was written
+# from, and against the lists of release 1.1, which the chip holds: the
+# engine's must be equal, and the block's may differ only as the settings
+# file allows, with a reason for each entry.
+PIN_RELEASE := 1.1
+PIN_REFERENCE := checks/pins/release_1_1/$(REV)
+PIN_ALLOWED := checks/pins/allowed.toml
 
 # $(call pin_layout,level,pin list,def)
 pin_layout = python3 -B checks/pin_lists.py layout --level $(1) --pins $(2) --def $(3)
+
+# $(call pin_release,level,reference,pin list)
+pin_release = python3 -B checks/pin_lists.py release --level $(1) --revision $(REV) --release $(PIN_RELEASE) \
+	--reference $(2) --pins $(3) --allowed $(PIN_ALLOWED)
 
 check-pins:
 	status=0; \
@@ -422,7 +432,35 @@ check-pins-negative:
 	grep -q "^FAIL pin list $(TOP): 1 of the DEF.s shapes without a row, 0 rows" $(PINS_BAD)/dropped.log
 	grep -q "^  DEF shape without its row: gl_credit output M4" $(PINS_BAD)/dropped.log
 
-.PHONY: check-pins check-pins-negative
+check-pins-release:
+	status=0; \
+	$(call pin_release,$(ENGINE),$(PIN_REFERENCE)/$(ENGINE).csv,$(VIEW_HANDOFF)/$(ENGINE)/pins.csv) || status=1; \
+	$(call pin_release,$(TOP),$(PIN_REFERENCE)/$(TOP).csv,$(VIEW_HANDOFF)/$(TOP)/pins.csv) || status=1; \
+	exit $$status
+
+# the block's reference with gl_data[0] 0.576 um further north, and the
+# engine's without its last VSS strap
+PINS_RELEASE_BAD := $(CHECKS)/pins_release_negative
+check-pins-release-negative:
+	rm -rf $(PINS_RELEASE_BAD)
+	mkdir -p $(PINS_RELEASE_BAD)
+	awk -F, -v OFS=, '$$1 == "gl_data[0]" {$$6 = sprintf("%.3f", $$6 + 0.576)} {print}' \
+	    $(PIN_REFERENCE)/$(TOP).csv > $(PINS_RELEASE_BAD)/moved.csv
+	! cmp -s $(PIN_REFERENCE)/$(TOP).csv $(PINS_RELEASE_BAD)/moved.csv
+	! $(call pin_release,$(TOP),$(PINS_RELEASE_BAD)/moved.csv,$(VIEW_HANDOFF)/$(TOP)/pins.csv) \
+	    > $(PINS_RELEASE_BAD)/moved.log
+	cat $(PINS_RELEASE_BAD)/moved.log
+	grep -q "^  moved gl_data\[0\]: .* by (+0.000, -0.576) um$$" $(PINS_RELEASE_BAD)/moved.log
+	last=$$(grep -n "^VSS," $(PIN_REFERENCE)/$(ENGINE).csv | tail -1 | cut -d: -f1) \
+	    && sed "$${last}d" $(PIN_REFERENCE)/$(ENGINE).csv > $(PINS_RELEASE_BAD)/dropped.csv
+	! cmp -s $(PIN_REFERENCE)/$(ENGINE).csv $(PINS_RELEASE_BAD)/dropped.csv
+	! $(call pin_release,$(ENGINE),$(PINS_RELEASE_BAD)/dropped.csv,$(VIEW_HANDOFF)/$(ENGINE)/pins.csv) \
+	    > $(PINS_RELEASE_BAD)/dropped.log
+	cat $(PINS_RELEASE_BAD)/dropped.log
+	grep -q "^FAIL pin list $(ENGINE) $(REV) against release $(PIN_RELEASE): 1 of 1 differences" $(PINS_RELEASE_BAD)/dropped.log
+	grep -q "^  added VSS: M6 " $(PINS_RELEASE_BAD)/dropped.log
+
+.PHONY: check-pins check-pins-negative check-pins-release check-pins-release-negative
 
 # Hand-off constraints against the level's own: each level and mode is timed
 # at SS and FF in one session under its constraints with the sign-off

@@ -241,6 +241,24 @@ checkout of e198b4e, the check passed in both revisions: 514 (A) and 510 (B)
 rows of the engine and 588 of the block, each equal to its DEF, and the
 negative target failed as it must.
 
+``make check-pins-release`` (``REV=a`` or ``REV=b``) compares each level's
+hand-off pin list with release 1.1's, which the chip holds, and names every
+difference: a pin shape added or removed, moved, put on another layer or
+resized, and a pin's direction changed. The engine's list must equal release
+1.1's. The block's may differ only as ``checks/pins/allowed.toml`` allows,
+with a reason for each entry. Its one entry allows shapes of ``VDD`` and
+``VSS`` added on M9 in both revisions: release 1.1's DEF declared the supply
+nets without pin shapes, so its lists hold the block's 588 signal pins alone,
+and release 1.2 gives the supply pins their M9 straps. Release 1.1's lists
+were generated again from its floorplan and power grid stages, since pins
+are placed there and no later stage moves them, and are kept in
+``checks/pins/release_1_1/`` with a README on how they were made. ``make
+check-pins-release-negative`` shows the check failing with a reference of the
+block in which ``gl_data[0]`` lies 0.576 um further north and with a
+reference of the engine that lacks its last VSS strap. On release 1.1's
+layouts built again at e198b4e, each list equalled release 1.1's in both
+revisions, and the negative target failed as it must.
+
 Checking the constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

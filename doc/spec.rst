@@ -925,6 +925,19 @@ engine except pins and supply straps. The top level therefore routes over
 engines on M7 only. The top level routes on M1 to M7, and M8 and M9 carry
 power only.
 
+The block's rows and power grid stand 0.54 um (two rows, ten sites) inside
+the die on every side, and only its pins, the engines and the hub memories
+reach the die edges. In revision B the north edge abuts the display
+compositor, and no shape may cross an edge that another block abuts. The
+set-back must exceed the largest overhang of a row's contents beyond the
+row. The kit's cells reach 22 nm above and below their row, the rails 9 nm
+(half their width), the M5 straps' ends 23 nm past the rail that they
+reach, and a filler's pin label 48 nm past the filler's width. Two rows
+keep every row's orientation and every rail's net where a core equal to the
+die would put them, and ten sites give the same 0.54 um at the sides. The
+straps of the grid keep their positions counted from the die's origin. The
+engine keeps margins of four rows and 20 sites inside its own outline.
+
 The floorplan check (``make check-floorplan``) holds each placed level to the
 outline, engine utilization, macro halos and orientations, pin sides, scan
 chains and routing layers given here.
@@ -963,7 +976,8 @@ M5      both   0.12 um, 2.7 um pitch        mesh, reached by the macros' M4 rail
 M6      both   0.288 um, 2.7 um pitch       mesh, the engine's supply pins
 M7      top    0.544 um, 10.8 um pitch      straps over everything, engines included
 M8      top    2.0 um, 6 um pitch per net   power only
-M9      top    2.0 um, 10 um pitch per net  power only, feed points
+M9      top    2.0 um, 10 um pitch per net  power only, feed points, the block's
+                                            supply pins
 ======  =====  ===========================  =======================================
 
 With 1.6 um straps on M8 every 20 um and on M9 every 40 um, the top level's

@@ -939,8 +939,8 @@ straps of the grid keep their positions counted from the die's origin. The
 engine keeps margins of four rows and 20 sites inside its own outline.
 
 The floorplan check (``make check-floorplan``) holds each placed level to the
-outline, engine utilization, macro halos and orientations, pin sides, scan
-chains and routing layers given here.
+outline, the block's edge set-back, engine utilization, macro halos and
+orientations, pin sides, scan chains and routing layers given here.
 
 Rows in the channels, in the strip and beside macros can be shorter than the
 reach of the stock tap step. After that step the floorplan adds a tap wherever

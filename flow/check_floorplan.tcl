@@ -515,6 +515,26 @@ if {[file exists $top_def]} {
     pass outline "die $width x $height um"
   }
 
+  # rows stand back from the die edges
+  set rows [rows_box $def]
+  if {$rows eq ""} {
+    set rows [list $die_x0 $die_y0 $die_x1 [expr {$die_y1 - round($row_height * $dbu)}]]
+    fail setback "top level has no rows"
+  }
+  lassign $rows row_x0 row_y0 row_x1 row_y1
+  set row_y1 [expr {$row_y1 + round($row_height * $dbu)}]
+  set setback_x [expr {round($top_setback_sites * $site_width * $dbu)}]
+  set setback_y [expr {round($top_setback_rows * $row_height * $dbu)}]
+  set gaps [list [expr {$row_x0 - $die_x0}] [expr {$row_y0 - $die_y0}] [expr {$die_x1 - $row_x1}] [expr {$die_y1 - $row_y1}]]
+  set shown [lmap gap $gaps {format %.3f [expr {double($gap) / $dbu}]}]
+  if {[lindex $gaps 0] < $setback_x || [lindex $gaps 2] < $setback_x
+      || [lindex $gaps 1] < $setback_y || [lindex $gaps 3] < $setback_y} {
+    fail setback "top rows stand $shown um inside the west, south, east and north die edges, planned\
+      [format %.3f [expr {double($setback_x) / $dbu}]] and [format %.3f [expr {double($setback_y) / $dbu}]] um"
+  } else {
+    pass setback "top rows stand $shown um inside the west, south, east and north die edges"
+  }
+
   set off 0
   foreach name [signal_pins $def] {
     set side [pin_side $def $name]

@@ -104,6 +104,11 @@ check-floorplan: $(ENGINE_LAYOUT)/placed.odb $(TOP_LAYOUT)/placed.odb
 	! tclsh flow/check_floorplan.tcl $(REV) $(ENGINE_LAYOUT) $(TOP_LAYOUT) tests/cases/floorplan_pin_east.def \
 	    > $(TOP_LAYOUT)/check_fixture.log 2>&1
 	grep -q "east edge" $(TOP_LAYOUT)/check_fixture.log
+	perl -pe 's/^(ROW \S+ \S+) \d+ /$$1 0 / if !$$done && /^ROW / && ($$done = 1)' $(TOP_LAYOUT)/placed.def \
+	    > $(TOP_LAYOUT)/check_setback.def
+	! tclsh flow/check_floorplan.tcl $(REV) $(ENGINE_LAYOUT) $(TOP_LAYOUT) $(TOP_LAYOUT)/check_setback.def \
+	    > $(TOP_LAYOUT)/check_setback.log 2>&1
+	grep -q "FAIL setback: top rows stand 0.000 " $(TOP_LAYOUT)/check_setback.log
 
 # sign-off's early checks on each placed level
 early-engine-placed: $(ENGINE_LAYOUT)/placed.odb

@@ -5,3 +5,12 @@
 proc repair_hold_to {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# Setup repair that changes only cells on paths below the margin, a few at a
+# time, each step timed. By default the router sizes the whole design
+# together before detailed routing and keeps the result whenever the worst
+# slack does not end below where it began, which in the engine moved about
+# 4,000 cells from SLVT to LVT on paths that met.
+proc repair_setup_to {margin} {
+  repair_timing -setup -few_cells -setup_margin $margin
+}

@@ -66,6 +66,8 @@ set timing_corners {SS FF}
 # revision b, sign-off's extracted hold came out up to 9.9 ps below the
 # flow's estimate on global routes, 8.6 ps below that on the placement.
 set hold_margin 10.0
+# The engine's setup repair changes cells only on paths below this margin.
+set engine_setup_margin 0.0
 # The engine's chains are reordered by leaf after the tree: a leaf whose clock
 # comes later counts 5 um farther a picosecond beyond 5, and one behind
 # another clock gate 20 um farther.

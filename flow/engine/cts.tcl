@@ -47,7 +47,7 @@ report_hold_classes cts_before $hold_margin
 
 # repair
 repair_design
-repair_timing -setup
+repair_setup_to $engine_setup_margin
 repair_hold_to $hold_margin
 detailed_placement
 check_placement

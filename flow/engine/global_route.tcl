@@ -19,7 +19,7 @@ report_hold_classes global_route_before $hold_margin
 # repair on the routes
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_setup_to $engine_setup_margin
 repair_hold_to $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -68,6 +68,9 @@ set timing_corners {SS FF}
 set hold_margin 10.0
 # The engine's setup repair changes cells only on paths below this margin.
 set engine_setup_margin 0.0
+# the kit's delay cells, each worth two or three buffers, for the engine's
+# hold repair alone
+set engine_hold_delay_cells {HB*xp67_ASAP7_75t_L}
 # The engine's chains are reordered by leaf after the tree: a leaf whose clock
 # comes later counts 5 um farther a picosecond beyond 5, and one behind
 # another clock gate 20 um farther.

@@ -48,7 +48,9 @@ report_hold_classes cts_before $hold_margin
 # repair
 repair_design
 repair_setup_to $engine_setup_margin
+unset_dont_use $engine_hold_delay_cells
 repair_hold_to $hold_margin
+set_dont_use $engine_hold_delay_cells
 detailed_placement
 check_placement
 check_supplies $block

@@ -16,8 +16,10 @@ detailed_placement
 # tree
 set memory_clocks [detach_macro_clocks $block $memory_masters]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer {*}$::env(CTS_ARGS)
-attach_macro_clocks $block $memory_clocks clk $engine_memory_clock_lift
+attach_macro_clocks $block $memory_clocks clk
+relay_macro_clocks $block $memory_clocks clk $clock_buffer
 global_connect
+detailed_placement
 
 # Port budgets count from the mean arrival at the registers, which exists
 # only now that the tree is built.

@@ -67,7 +67,10 @@ set timing_corners {SS FF}
 # flow's estimate on global routes, 8.6 ps below that on the placement.
 set hold_margin 10.0
 # The engine's setup repair changes cells only on paths below this margin.
-set engine_setup_margin 0.0
+# Sign-off's extracted setup came out 15 to 25 ps above the flow's estimate
+# at the tree, so paths under 40 ps there are those that would end near
+# release 1.0's sign-off slack of +52.9 ps.
+set engine_setup_margin 40.0
 # the kit's delay cells, each worth two or three buffers, for the engine's
 # hold repair alone
 set engine_hold_delay_cells {HB*xp67_ASAP7_75t_L}

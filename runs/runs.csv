@@ -73,3 +73,5 @@ route-69,rast_engine,a,synthesis at 5223b1f (record run at 7082470),final (extra
 route-70,rast_engine,b,synthesis at 5223b1f (record run at 7082470),final (extracted),34.7,0.0,6.7,0,0,11548,0.54,release_1_1.rst
 route-71,scrubbird_rast,a,synthesis at 5223b1f (record run at 7082470),final (extracted),89.3,0.0,7.2,0,0,103211,0.81,release_1_1.rst
 route-72,scrubbird_rast,b,synthesis at 5223b1f (record run at 7082470),final (extracted),31.3,0.0,7.1,1,0,100189,0.83,release_1_1.rst
+route-73,rast_engine,a,synthesis at 5223b1f (83f7ac6),final (extracted),57.4,0.0,6.9,0,0,11502,0.52,engine_repair_release_1_2.rst
+route-74,rast_engine,b,synthesis at 5223b1f (83f7ac6),final (extracted),60.7,0.0,3.6,0,0,11497,0.54,engine_repair_release_1_2.rst

@@ -73,15 +73,20 @@ set timing_corners {SS FF}
 # revision b, sign-off's extracted hold came out up to 9.9 ps below the
 # flow's estimate on global routes, 8.6 ps below that on the placement.
 set hold_margin 10.0
+# The engine's setup repair changes cells only on paths below this margin.
+# Sign-off's extracted setup came out 15 to 25 ps above the flow's estimate
+# at the tree, so paths under 40 ps there are those that would end near
+# release 1.0's sign-off slack of +52.9 ps.
+set engine_setup_margin 40.0
+# the kit's delay cells, each worth two or three buffers, for the engine's
+# hold repair alone
+set engine_hold_delay_cells {HB*xp67_ASAP7_75t_L}
 # The engine's chains are reordered by leaf after the tree: a leaf whose clock
 # comes later counts 5 um farther a picosecond beyond 5, and one behind
 # another clock gate 20 um farther.
 set restitch_penalty 5.0
 set restitch_deadband 5.0
 set restitch_gate_penalty 20.0
-# The engine's memories take their clock two buffers up the tree from the
-# nearest register leaf, since their inputs need 50 ps of hold.
-set engine_memory_clock_lift 2
 # A clock gate moves up the tree for inputs' hold only while setup keeps this.
 set gate_setup_floor 20.0
 # Without padding, hold is repaired to a margin that covers the estimate's

@@ -16,8 +16,10 @@ detailed_placement
 # tree
 set memory_clocks [detach_macro_clocks $block $memory_masters]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer {*}$::env(CTS_ARGS)
-attach_macro_clocks $block $memory_clocks clk $engine_memory_clock_lift
+attach_macro_clocks $block $memory_clocks clk
+relay_macro_clocks $block $memory_clocks clk $clock_buffer
 global_connect
+detailed_placement
 
 # Port budgets count from the mean arrival at the registers, which exists
 # only now that the tree is built.
@@ -47,8 +49,10 @@ report_hold_classes cts_before $hold_margin
 
 # repair
 repair_design
-repair_timing -setup
+repair_setup_to $engine_setup_margin
+unset_dont_use $engine_hold_delay_cells
 repair_hold_to $hold_margin
+set_dont_use $engine_hold_delay_cells
 detailed_placement
 check_placement
 check_supplies $block

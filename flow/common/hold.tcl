@@ -120,8 +120,9 @@ proc report_hold_classes {name margin_ps} {
 # that need its setup slack gets a delay cell before each missing end alone.
 # The repair would put its cells after the port buffer, where every branch
 # carries them. Each cell grows through the given sizes until its end meets
-# the margin or the largest stands.
-proc delay_failing_branches {block margin_ps cells} {
+# the margin or the largest stands, timed on the given estimate, or on the
+# parasitics in hand where none is given.
+proc delay_failing_branches {block margin_ps cells {estimate ""}} {
   set lines {}
   set count 0
   foreach bterm [$block getBTerms] {
@@ -146,7 +147,9 @@ proc delay_failing_branches {block margin_ps cells} {
         -buffer_name hold_branch -net_name hold_branch]
       foreach cell $cells {
         replace_cell $inst $cell
-        estimate_parasitics -placement
+        if {$estimate ne ""} {
+          estimate_parasitics $estimate
+        }
         set slack [expr {[[lindex [find_timing_paths -path_delay min -to $pin] 0] slack] * 1e12}]
         if {$slack >= $margin_ps} {
           break

@@ -117,7 +117,7 @@ report_top_hold_classes cts_unrepaired 0.0
 set before [instance_names $block]
 # The kit's delay cells, each worth two or three buffers, serve hold alone.
 unset_dont_use $top_hold_delay_cells
-foreach line [delay_failing_branches $block $top_hold_margin $top_branch_delay_cells] {
+foreach line [delay_failing_branches $block $top_hold_margin $top_branch_delay_cells -placement] {
   puts "branch delay: $line"
 }
 set_dont_use $top_hold_delay_cells

@@ -37,6 +37,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 unset_dont_use $top_hold_delay_cells
+foreach line [delay_failing_branches $block $top_eco_hold_margin $top_branch_delay_cells] {
+  puts "branch delay: $line"
+}
 repair_hold_to $top_eco_hold_margin
 set_dont_use $top_hold_delay_cells
 

@@ -31,6 +31,11 @@ report_top_hold_classes global_route_unrepaired 0.0
 # overflowed, and the placement's and the tree's repairs already met them.
 set before [instance_names $block]
 global_route -start_incremental
+unset_dont_use $top_hold_delay_cells
+foreach line [delay_failing_branches $block $top_hold_margin $top_branch_delay_cells] {
+  puts "branch delay: $line"
+}
+set_dont_use $top_hold_delay_cells
 repair_timing -setup
 unset_dont_use $top_hold_delay_cells
 repair_hold_to $top_hold_margin

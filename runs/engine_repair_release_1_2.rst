@@ -244,11 +244,51 @@ sign-off run from ``coverage.rows[0].row_unit.n[25]`` to
 mean clock arrival. The power of bf99e94 is release 1.1's record run's,
 whose layouts are the same.
 
+In the block
+------------
+
+The relays clock each memory about 30 ps earlier, and the engine's timing
+views carry that: their minimum clock tree path at SS fell from 132 to 102
+ps and the maximum rose from 184 to 187 ps (A, first table value). On these
+views seven trial builds of the block (branch delays, raised input leaves,
+no non-default rule on the clock nets, the setup repair cut to few cells,
+no hold repair at global routing) needed 430 to 599 hold cells at the top
+level in A and 661 to 855 in B, against release 1.1's 398 and 495, and A's
+final setup came out between +44 and +80 ps. With the memories two buffers
+up and the repairs otherwise as above, four block builds needed 384 to 459
+in A and 311 to 419 in B.
+
+So the engine keeps the two-buffer climb, and the relays are left out. The
+climb alone left A's memory inputs short of hold at sign-off (-2.5 ps at FF,
+``lanes[1]`` accumulator, from ``write14``) where the flow read +0.1 ps.
+The repairs at the tree and at global routing therefore give the memories'
+clock pins a hold uncertainty of 13 ps against the registers' 8 ps. On
+those layouts (engine and block as in run record "The block's edges,
+supply pins and px_ready for release 1.2"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A
+     - B
+   * - hold cells in the final layout
+     - 622
+     - 748
+   * - flow's final setup and hold
+     - +59.2, +7.0 ps
+     - +57.8, +6.4 ps
+   * - sign-off setup and hold (slack and electrical groups)
+     - +66.9, +7.3 ps
+     - +63.9, +7.4 ps
+
+B still needs more hold cells than A (126 more, against 288 in release
+1.1), for the cause given above.
+
 Not run
 -------
 
 Of sign-off only the slack, electrical and power groups were run, so IR
 drop, DRC, LVS and the rest are unchecked on these layouts. Neither the
 equivalence check nor the scan shift simulation was run on the new final
-netlists. The block was not built on the new engine, whose timing views
-now clock the memories earlier. The power of bf99e94 was not run again.
+netlists. The power of bf99e94 was not run again.

@@ -125,43 +125,6 @@ proc attach_macro_clocks {block detached port {levels_up 0}} {
   }
 }
 
-# Each memory's clock buffer then takes its clock through a relay of its own,
-# placed beside the root buffer and fed from the net that the root drives.
-# The memories are clocked ahead of the registers around them, as their 50 ps
-# of hold needs, while their wires, up to 155 um long, load no net of the
-# tree that also clocks registers or gates.
-proc relay_macro_clocks {block detached port master_name} {
-  set root NULL
-  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [single_input_cell [$iterm getInst]]} {
-      set root [$iterm getInst]
-    }
-  }
-  if {$root eq "NULL"} {
-    error "no root buffer on the $port net"
-  }
-  set feed [[output_iterm $root] getNet]
-  set buffers [dict create]
-  foreach iterm $detached {
-    set buffer [[net_driver [$iterm getNet]] getInst]
-    dict set buffers [$buffer getName] $buffer
-  }
-  set master [find_master $master_name]
-  lassign [inst_center $root] x y
-  foreach name [lsort [dict keys $buffers]] {
-    set buffer [dict get $buffers $name]
-    set relay [odb::dbInst_create $block $master ${name}_relay]
-    set net [odb::dbNet_create $block ${name}_relay_net]
-    $net setSigType CLOCK
-    [input_iterm $relay] connect $feed
-    [output_iterm $relay] connect $net
-    [input_iterm $buffer] disconnect
-    [input_iterm $buffer] connect $net
-    place_near $relay $x $y
-    puts "$name: clock from [$feed getName] through ${name}_relay"
-  }
-}
-
 # insertion delay and skew of each clock at each corner
 proc report_clock_tree {name corners} {
   global results

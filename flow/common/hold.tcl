@@ -162,3 +162,13 @@ proc delay_failing_branches {block margin_ps cells {estimate ""}} {
   lappend lines "$count delay cells"
   return $lines
 }
+
+# The memories' inputs are repaired to a larger hold requirement than the
+# registers', since sign-off reads them a few picoseconds below the flow.
+proc widen_memory_hold {block uncertainty_ps} {
+  global memory_masters
+  foreach iterm [macro_clock_pins $block $memory_masters] {
+    set pin [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    set_clock_uncertainty -hold $uncertainty_ps [get_pins $pin]
+  }
+}

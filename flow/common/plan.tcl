@@ -87,6 +87,13 @@ set engine_hold_delay_cells {HB*xp67_ASAP7_75t_L}
 set restitch_penalty 5.0
 set restitch_deadband 5.0
 set restitch_gate_penalty 20.0
+# The engine's memories take their clock two buffers up the tree from the
+# nearest register leaf, since their inputs need 50 ps of hold.
+set engine_memory_clock_lift 2
+# Hold uncertainty at the engine's memory clock pins in its repairs, against
+# 8 ps at its registers: on the memories' write inputs sign-off read hold
+# 2.5 ps under zero where the flow left 0.1 ps.
+set memory_hold_uncertainty 13.0
 # A clock gate moves up the tree for inputs' hold only while setup keeps this.
 set gate_setup_floor 20.0
 # Without padding, hold is repaired to a margin that covers the estimate's

@@ -16,8 +16,7 @@ detailed_placement
 # tree
 set memory_clocks [detach_macro_clocks $block $memory_masters]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer {*}$::env(CTS_ARGS)
-attach_macro_clocks $block $memory_clocks clk
-relay_macro_clocks $block $memory_clocks clk $clock_buffer
+attach_macro_clocks $block $memory_clocks clk $engine_memory_clock_lift
 global_connect
 detailed_placement
 
@@ -50,6 +49,7 @@ report_hold_classes cts_before $hold_margin
 # repair
 repair_design
 repair_setup_to $engine_setup_margin
+widen_memory_hold $block $memory_hold_uncertainty
 unset_dont_use $engine_hold_delay_cells
 repair_hold_to $hold_margin
 set_dont_use $engine_hold_delay_cells

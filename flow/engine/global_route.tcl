@@ -20,6 +20,7 @@ report_hold_classes global_route_before $hold_margin
 global_route -start_incremental
 repair_design
 repair_setup_to $engine_setup_margin
+widen_memory_hold $block $memory_hold_uncertainty
 unset_dont_use $engine_hold_delay_cells
 repair_hold_to $hold_margin
 set_dont_use $engine_hold_delay_cells

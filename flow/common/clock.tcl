@@ -376,3 +376,65 @@ proc clock_net_above {net levels} {
   }
   return $net
 }
+
+# The same for the leaves of the free tree that clock registers capturing
+# inputs: each such leaf buffer moves up the tree one buffer at a time while
+# the hold shortfall of the whole block falls, no setup end falls further
+# below zero and the worst setup keeps the given slack or its own.
+proc raise_leaves_for_inputs {block patterns margin_ps setup_floor_ps rounds} {
+  set moved {}
+  set shortfall [hold_shortfall $margin_ps]
+  set ports [get_ports $patterns]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set leaves [dict create]
+    foreach path_end [find_timing_paths -path_delay min -from $ports -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $margin_ps] {
+      set iterm [hold_pin_iterm [$path_end pin]]
+      if {$iterm eq "NULL" || [[$iterm getInst] isBlock]} {
+        continue
+      }
+      set clock [[$iterm getInst] findITerm CLK]
+      if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        continue
+      }
+      set driver [net_driver [$clock getNet]]
+      if {$driver ne "NULL" && [single_input_cell [$driver getInst]]} {
+        dict incr leaves [[$driver getInst] getName]
+      }
+    }
+    set changed 0
+    dict for {name count} $leaves {
+      set pin [input_iterm [$block findInst $name]]
+      set lower [$pin getNet]
+      set driver [net_driver $lower]
+      if {$driver eq "NULL" || ![single_input_cell [$driver getInst]]} {
+        continue
+      }
+      set upper [[input_iterm [$driver getInst]] getNet]
+      if {[llength [$upper getBTerms]] > 0} {
+        continue
+      }
+      set worst [worst_slack -max]
+      set total [total_negative_slack -max]
+      $pin disconnect
+      $pin connect $upper
+      estimate_parasitics -placement
+      set after [hold_shortfall $margin_ps]
+      if {$after >= $shortfall || [worst_slack -max] < min($setup_floor_ps, $worst)
+          || [total_negative_slack -max] < $total} {
+        $pin disconnect
+        $pin connect $lower
+        estimate_parasitics -placement
+        continue
+      }
+      lappend moved "$name ($count input endpoints) to [$upper getName]: hold shortfall\
+        [format %.0f $shortfall] to [format %.0f $after] ps, worst setup [format %.1f [worst_slack -max]] ps"
+      set shortfall $after
+      incr changed
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $moved
+}

@@ -97,8 +97,10 @@ detailed_placement
 
 # The tree builder makes the top level's own tree from the port, beside the
 # trunk, and balances it against the trunk and the engines' own insertion
-# delay, which their timing views give.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer {*}$::env(CTS_ARGS)
+# delay, which their timing views give. Its nets keep the layers' own
+# spacing: a gate's root net at double spacing took the last track of a
+# gcell edge in the strip, which then came out one track over.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer {*}$::env(CTS_ARGS) -apply_ndr none
 
 # The memories' 50 ps hold time on their inputs is met by a clock from
 # higher in the tree rather than by buffers. Their read paths gain as much.
@@ -115,13 +117,20 @@ report_top_hold_classes cts_unrepaired 0.0
 
 # repair
 set before [instance_names $block]
+repair_design
+# The link inputs' minimum delay counts from the mean clock arrival, so
+# their registers are clocked a few buffers earlier rather than each input
+# taking two or three delay cells.
+foreach line [raise_leaves_for_inputs $block {gl_*} $top_hold_margin $gate_setup_floor 3] {
+  puts "clock leaf raised: $line"
+}
+report_clock_offsets link_inputs [port_flops $block {gl_*}] clk
 # The kit's delay cells, each worth two or three buffers, serve hold alone.
 unset_dont_use $top_hold_delay_cells
 foreach line [delay_failing_branches $block $top_hold_margin $top_branch_delay_cells -placement] {
   puts "branch delay: $line"
 }
 set_dont_use $top_hold_delay_cells
-repair_design
 repair_timing -setup
 unset_dont_use $top_hold_delay_cells
 repair_hold_to $top_hold_margin

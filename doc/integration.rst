@@ -68,7 +68,7 @@ stands for ``rast_engine`` or ``scrubbird_rast``.
        and an obstruction over the whole level on every layer in use (M1 to
        M6 in the engine, M1 to M9 in the block). The engine's supply pins are
        its M6 straps, the block's are its M9 straps, on which the chip's mesh
-       lands.
+       lands. No shape of either level crosses its outline.
    * - timing views
      - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``
      - ``views-engine-final``, ``views-top``, guarded by ``handoff``
@@ -218,15 +218,16 @@ extent against the outline, each pin rectangle against a pin shape of the
 same layer, a label with the pin's name on one of each pin's shapes, and no
 pin shape that the abstract lacks. ``make check-gds-negative`` shows it
 failing on the engine's abstract with one rectangle of ``drn_valid`` moved
-by 0.2 um. On release 1.1's layouts the engine passes in both revisions
-(514 and 510 pin shapes). The block fails in both: its GDS carries no pin
-shapes or labels on the M9 straps that its abstract gives as ``VDD`` and
-``VSS``, and its extent reaches 23 nm beyond the outline on the north and
-south edges (the rails of the rows at those edges, the decap cells' wells
-and the M5 stripes' ends) and 48 nm on the east edge (a filler cell's pin
-label). Until a later release mends it, the chip labels the block's M9
-straps in its own GDS and keeps 23 nm more than its spacing rules from the
-block's edges.
+by 0.2 um. On release 1.1's layouts the engine passed in both revisions
+(514 and 510 pin shapes) and the block failed in both: its GDS carried no
+pin shapes or labels on the M9 straps that its abstract gives as ``VDD``
+and ``VSS``, and its extent reached 23 nm beyond the outline on the north
+and south edges and 48 nm on the east edge. From release 1.2 the block's
+rows and power grid stand 0.54 um inside its die ("Scrubbird-RAST
+specification", section "Layers and taps"), and its M9 straps are supply
+pins in the DEF and GDS as in the abstract. On the layouts of 5887973 the
+block passes in both revisions (687 pin shapes, 99 of them the M9 straps),
+and so does the engine.
 
 ``make check-pins`` (``REV=a`` or ``REV=b``) holds each level's hand-off pin
 list to the final DEF that it was written from. Every pin shape of the DEF
@@ -500,7 +501,7 @@ is fed from above at the M9 straps.
      - power only
    * - M9
      - 2.0 um, 10 um pitch per net
-     - power only, feed points
+     - power only, feed points, the block's supply pins
 
 The SoC's upper mesh must feed the M9 straps at points on a 40 um grid: VDD at
 x = 15 + 40k um and VSS at x = 10 + 40k um, for k = 0 to 12, both at y = 20 +

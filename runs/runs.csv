@@ -75,3 +75,13 @@ route-71,scrubbird_rast,a,synthesis at 5223b1f (record run at 7082470),final (ex
 route-72,scrubbird_rast,b,synthesis at 5223b1f (record run at 7082470),final (extracted),31.3,0.0,7.1,1,0,100189,0.83,release_1_1.rst
 route-73,rast_engine,a,synthesis at 5223b1f (83f7ac6),final (extracted),57.4,0.0,6.9,0,0,11502,0.52,engine_repair_release_1_2.rst
 route-74,rast_engine,b,synthesis at 5223b1f (83f7ac6),final (extracted),60.7,0.0,3.6,0,0,11497,0.54,engine_repair_release_1_2.rst
+route-75,scrubbird_rast,a,synthesis at 5223b1f (2611a47 on release 1.1's engine),final (extracted),47.4,0.0,7.1,1,0,,,block_release_1_2.rst
+route-76,scrubbird_rast,b,synthesis at 5223b1f (2611a47 on release 1.1's engine),final (extracted),35.8,0.0,7.1,0,0,,,block_release_1_2.rst
+route-77,scrubbird_rast,a,synthesis at 5223b1f (e0c72e2 on release 1.1's engine),final (extracted),102.6,0.0,7.2,0,0,,,block_release_1_2.rst
+route-78,scrubbird_rast,b,synthesis at 5223b1f (e0c72e2 on release 1.1's engine),final (extracted),108.0,0.0,7.1,0,0,,,block_release_1_2.rst
+route-79,scrubbird_rast,a,synthesis at 5223b1f (f7c9b02),final (extracted),80.1,0.0,7.0,0,0,,,block_release_1_2.rst
+route-80,scrubbird_rast,b,synthesis at 5223b1f (f7c9b02),final (extracted),37.4,0.0,7.1,0,0,,,block_release_1_2.rst
+route-81,rast_engine,a,synthesis at 5223b1f (5887973),final (extracted),59.2,0.0,7.0,0,0,11507,0.52,engine_repair_release_1_2.rst
+route-82,rast_engine,b,synthesis at 5223b1f (5887973),final (extracted),57.8,0.0,6.4,0,0,11515,0.54,engine_repair_release_1_2.rst
+route-83,scrubbird_rast,a,synthesis at 5223b1f (5887973),final (extracted),106.9,0.0,7.1,0,0,103200,0.81,block_release_1_2.rst
+route-84,scrubbird_rast,b,synthesis at 5223b1f (5887973),final (extracted),46.4,0.0,7.1,0,0,100176,0.83,block_release_1_2.rst

@@ -203,9 +203,16 @@ register ends across gate trees missed hold (worst -6.8 ps), and the repair
 put 562 cells before 549 pins. Each change to the engine's views or the
 block's tree in the trial builds moved this figure between 311 and 855
 with no trend that a setting could follow, and no build met both
-revisions' counts with an engine that signs off. The cause lies in how the
-tree builder balances gated against free branches at the top level, which
-was not changed here.
+revisions' counts with an engine that signs off. One more try moved the clock
+gates of registers that miss hold from other gate trees up the free tree,
+under the rules of the raised leaves: in B three moves (the broadcast's and
+the parameter buffer's write gates) took the tree stage's hold cells from 562
+to 462, but global routing then found 117 ends across gate trees below zero
+again (worst -14.1 ps, the merge units' tail gates against the skids) and
+the final layout carried 824. It was left out. The cause lies in how the
+tree builder balances gated against free branches at the top level, and in
+how far the gated subtrees' arrival on the global routes departs from the
+tree's estimate, neither of which was changed here.
 
 Not run
 -------

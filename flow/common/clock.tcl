@@ -380,11 +380,17 @@ proc clock_net_above {net levels} {
 # The same for the leaves of the free tree that clock registers capturing
 # inputs: each such leaf buffer moves up the tree one buffer at a time while
 # the hold shortfall of the whole block falls, no setup end falls further
-# below zero and the worst setup keeps the given slack or its own.
-proc raise_leaves_for_inputs {block patterns margin_ps setup_floor_ps rounds} {
+# below zero, the worst setup keeps the given slack or its own, and no port
+# register on the leaf comes more than the bound before the mean arrival at
+# SS.
+proc raise_leaves_for_inputs {block patterns margin_ps setup_floor_ps rounds bound_ps} {
   set moved {}
   set shortfall [hold_shortfall $margin_ps]
   set ports [get_ports $patterns]
+  set port_registers [dict create]
+  foreach inst [port_flops $block $patterns] {
+    dict set port_registers [$inst getName] 1
+  }
   for {set round 0} {$round < $rounds} {incr round} {
     set leaves [dict create]
     foreach path_end [find_timing_paths -path_delay min -from $ports -group_path_count 100000 \
@@ -420,15 +426,25 @@ proc raise_leaves_for_inputs {block patterns margin_ps setup_floor_ps rounds} {
       $pin connect $upper
       estimate_parasitics -placement
       set after [hold_shortfall $margin_ps]
+      set mean [mean_clock_arrival clk SS]
+      set earliest 0.0
+      foreach iterm [[[output_iterm [$block findInst $name]] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[dict exists $port_registers [$inst getName]]} {
+          set arrival [clock_arrival_at [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/CLK] SS]
+          set earliest [expr {min($earliest, $arrival - $mean)}]
+        }
+      }
       if {$after >= $shortfall || [worst_slack -max] < min($setup_floor_ps, $worst)
-          || [total_negative_slack -max] < $total} {
+          || [total_negative_slack -max] < $total || $earliest < -$bound_ps} {
         $pin disconnect
         $pin connect $lower
         estimate_parasitics -placement
         continue
       }
       lappend moved "$name ($count input endpoints) to [$upper getName]: hold shortfall\
-        [format %.0f $shortfall] to [format %.0f $after] ps, worst setup [format %.1f [worst_slack -max]] ps"
+        [format %.0f $shortfall] to [format %.0f $after] ps, worst setup [format %.1f [worst_slack -max]] ps,\
+        earliest port register [format %.1f $earliest] ps from the mean"
       set shortfall $after
       incr changed
     }

@@ -103,6 +103,10 @@ set gate_setup_floor 20.0
 set top_hold_margin 5.0
 set top_eco_hold_margin 7.0
 set top_hold_delay_cells {HB*xp67_ASAP7_75t_L}
+# Sign-off holds port registers within 5% of the period (47.2 ps) of the mean
+# clock arrival at SS, and the flow's offsets after the tree came within 5 ps
+# of sign-off's.
+set top_port_skew_bound 35.0
 set top_branch_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # The memories are clocked from this many levels above their own leaves.
 set top_memory_clock_lift 3

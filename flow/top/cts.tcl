@@ -120,8 +120,8 @@ set before [instance_names $block]
 repair_design
 # The link inputs' minimum delay counts from the mean clock arrival, so
 # their registers are clocked a few buffers earlier rather than each input
-# taking two or three delay cells.
-foreach line [raise_leaves_for_inputs $block {gl_*} $top_hold_margin $gate_setup_floor 3] {
+# taking two or three delay cells, as far as sign-off's port skew allows.
+foreach line [raise_leaves_for_inputs $block {gl_*} $top_hold_margin $gate_setup_floor 3 $top_port_skew_bound] {
   puts "clock leaf raised: $line"
 }
 report_clock_offsets link_inputs [port_flops $block {gl_*}] clk

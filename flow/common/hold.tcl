@@ -120,8 +120,9 @@ proc report_hold_classes {name margin_ps} {
 # that need its setup slack gets a delay cell before each missing end alone.
 # The repair would put its cells after the port buffer, where every branch
 # carries them. Each cell grows through the given sizes until its end meets
-# the margin or the largest stands, timed on the given estimate, or on the
-# parasitics in hand where none is given.
+# the margin, and a second or third follows where the largest falls short,
+# timed on the given estimate, or on the parasitics in hand where none is
+# given.
 proc delay_failing_branches {block margin_ps cells {estimate ""}} {
   set lines {}
   set count 0
@@ -143,20 +144,25 @@ proc delay_failing_branches {block margin_ps cells {estimate ""}} {
       set pin [$path_end pin]
       set name [get_full_name $pin]
       set before [expr {[$path_end slack] * 1e12}]
-      set inst [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [list $name] \
-        -buffer_name hold_branch -net_name hold_branch]
-      foreach cell $cells {
-        replace_cell $inst $cell
-        if {$estimate ne ""} {
-          estimate_parasitics $estimate
+      set slack $before
+      set chain {}
+      while {$slack < $margin_ps && [llength $chain] < 3} {
+        set inst [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [list $name] \
+          -buffer_name hold_branch -net_name hold_branch]
+        foreach cell $cells {
+          replace_cell $inst $cell
+          if {$estimate ne ""} {
+            estimate_parasitics $estimate
+          }
+          set slack [expr {[[lindex [find_timing_paths -path_delay min -to $pin] 0] slack] * 1e12}]
+          if {$slack >= $margin_ps} {
+            break
+          }
         }
-        set slack [expr {[[lindex [find_timing_paths -path_delay min -to $pin] 0] slack] * 1e12}]
-        if {$slack >= $margin_ps} {
-          break
-        }
+        lappend chain $cell
+        incr count
       }
-      incr count
-      lappend lines [format "%s: %s before %s, hold %.1f -> %.1f ps" [$bterm getName] $cell $name $before $slack]
+      lappend lines [format "%s: %s before %s, hold %.1f -> %.1f ps" [$bterm getName] [join $chain ", "] $name $before $slack]
     }
   }
   lappend lines "$count delay cells"

@@ -107,6 +107,10 @@ set top_hold_delay_cells {HB*xp67_ASAP7_75t_L}
 # clock arrival at SS, and the flow's offsets after the tree came within 5 ps
 # of sign-off's.
 set top_port_skew_bound 35.0
+# In the routed ECO a forked input's delay cells aim further: sign-off
+# derates the capture clock by 5%, some 17 ps of the block's insertion at FF,
+# and an input port's path shares no clock with it to give back.
+set top_branch_hold_margin 20.0
 set top_branch_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # The memories are clocked from this many levels above their own leaves.
 set top_memory_clock_lift 3

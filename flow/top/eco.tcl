@@ -21,6 +21,11 @@ write_spef $results/eco_before.spef
 foreach corner $timing_corners {
   read_spef -corner $corner $results/eco_before.spef
 }
+# Port budgets count from the mean clock arrival, which moves with the
+# extracted clock wires, so the constraints are read again on them, as
+# sign-off reads them.
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
 puts "eco: before, worst setup slack [format %.1f [worst_slack -max]] ps, worst hold slack [format %.1f [worst_slack -min]] ps"
 
 # Slew and hold repair on the routed design. Only the new and resized cells
@@ -37,7 +42,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 unset_dont_use $top_hold_delay_cells
-foreach line [delay_failing_branches $block $top_eco_hold_margin $top_branch_delay_cells] {
+foreach line [delay_failing_branches $block $top_branch_hold_margin $top_branch_delay_cells] {
   puts "branch delay: $line"
 }
 repair_hold_to $top_eco_hold_margin

@@ -85,3 +85,5 @@ route-81,rast_engine,a,synthesis at 5223b1f (5887973),final (extracted),59.2,0.0
 route-82,rast_engine,b,synthesis at 5223b1f (5887973),final (extracted),57.8,0.0,6.4,0,0,11515,0.54,engine_repair_release_1_2.rst
 route-83,scrubbird_rast,a,synthesis at 5223b1f (5887973),final (extracted),106.9,0.0,7.1,0,0,103200,0.81,block_release_1_2.rst
 route-84,scrubbird_rast,b,synthesis at 5223b1f (5887973),final (extracted),46.4,0.0,7.1,0,0,100176,0.83,block_release_1_2.rst
+route-85,scrubbird_rast,a,synthesis at 5223b1f (9e1aebe),final (extracted),99.1,0.0,7.2,0,0,,,release_1_2.rst
+route-86,scrubbird_rast,b,synthesis at 5223b1f (9e1aebe),final (extracted),72.3,0.0,7.1,0,0,,,release_1_2.rst

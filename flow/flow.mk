@@ -185,10 +185,10 @@ $(TOP_LAYOUT)/route.odb: $(call sums,flow/top/route.tcl) $(TOP_LAYOUT)/global_ro
 	$(call top_stage,route)
 
 # the last hold misses are mended on the routed database
-$(TOP_LAYOUT)/eco.odb: $(call sums,flow/top/eco.tcl) $(TOP_LAYOUT)/route.odb
+$(TOP_LAYOUT)/eco.odb: $(call sums,flow/top/eco.tcl flow/top/extraction.tcl flow/extract.tcl) $(TOP_LAYOUT)/route.odb
 	$(call top_stage,eco)
 
-$(TOP_LAYOUT)/final.odb: $(call sums,flow/top/final.tcl) $(TOP_LAYOUT)/eco.odb
+$(TOP_LAYOUT)/final.odb: $(call sums,flow/top/final.tcl flow/top/extraction.tcl flow/extract.tcl) $(TOP_LAYOUT)/eco.odb
 	$(call top_stage,final)
 
 $(TOP_LAYOUT)/final.gds: $(call sums,flow/gds.py) $(TOP_LAYOUT)/final.odb $(ENGINE_LAYOUT)/final.gds

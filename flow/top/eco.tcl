@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../common/stage.tcl
+source [file dirname [info script]]/extraction.tcl
 
 set engine_results $::env(ENGINE_RESULTS)
 read_db $results/route.odb
@@ -16,11 +17,7 @@ set_routing_layers -signal M2-[lindex $top_layers 1] -clock M4-[lindex $top_laye
 nets_over_engines
 
 # timing on the routed wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/eco_before.spef
-foreach corner $timing_corners {
-  read_spef -corner $corner $results/eco_before.spef
-}
+open_extraction eco_before $timing_corners
 # Port budgets count from the mean clock arrival, which moves with the
 # extracted clock wires, so the constraints are read again on them, as
 # sign-off reads them.

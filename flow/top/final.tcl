@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../common/stage.tcl
+source [file dirname [info script]]/extraction.tcl
 
 set engine_results $::env(ENGINE_RESULTS)
 read_db $results/eco.odb
@@ -24,11 +25,7 @@ puts "final: antenna violations [check_antennas]"
 save_stage final 1
 write_verilog $results/final.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/final.spef
-foreach corner $timing_corners {
-  read_spef -corner $corner $results/final.spef
-}
+open_extraction final $timing_corners
 report_clock_tree final $timing_corners
 report_stage final
 puts "final: worst hold slack [format %.1f [worst_slack -min]] ps"

@@ -115,10 +115,9 @@ output into the broadcast unit, for the same reason::
     fail hold/func/FF: -0.004516 ns (at least 0), u_engine2/stat_busy to u_bcast.middle_busy[2]$_DFF_P_/D; 2 of 21004 endpoints miss, by 0.006162 ns in all
 
 A derate of 5% early and late set in the ECO's session changed none of its
-figures, so the flow's timing still leaves the derate out. These two ends
-stand in ``signoff/pending``. Mending them at their cause means timing the
-flow's repairs with sign-off's derate, which changes every stage, and it was
-not tried.
+figures. That was read as the flow leaving the derate out; the next section
+shows that the flow's constraints carry it already and that the cause lay in
+the extraction.
 
 .. list-table::
    :header-rows: 1
@@ -146,11 +145,75 @@ check-views``, ``make check-handoff-sdc``, ``make check-gds``, ``make
 check-pins`` and ``make check-pins-release`` passed in both revisions, and
 the negative targets of the three last failed as they must (revision A).
 
+Extraction
+----------
+
+The flow's constraints are the functional SDC, which sets sign-off's 5%
+derate, so a derate set again in the ECO could change nothing. Timed in the
+layout session on the same final database of revision B, the path from
+``u_engine2/stat_busy`` to ``u_bcast.middle_busy[2]`` read +11.3 ps on the
+flow's own parasitics and -4.5 ps on sign-off's, exactly sign-off's figure.
+The launch side agreed within 3 ps; the capture clock, 22 buffers deep, came
+18 ps later on sign-off's parasitics, all of it on six long nets
+(those that ``clkbuf_12_1_0_clk`` to ``clkbuf_16_6_0_clk`` and
+``clkbuf_leaf_17_clk`` drive, 1 to 5 ps a stage). On these nets both files
+give totals within 1%, but the flow's extraction splits them into about
+three times as many resistors (56 against 18 on ``clknet_14_3_0_clk``), and
+over the whole design it gives 9% more capacitance (85.2 against 78.3 pF). Over the 400 worst hold ends of the design the two
+agree within 1 ps at the median; the long clock nets stand out.
+
+The router's extraction took none of its options towards sign-off's
+figures: a resistance limit of 50 ohms, a coupling threshold of 0.1 fF,
+exact pricing, the LEF's resistance and a context depth of 1 each moved the
+path by under 1 ps. OpenRCX in OpenROAD, run on the final DEF with the
+platform's RC rules and the platform's via resistances (which its RC file
+gives only to the wire estimates), gave a file equal to sign-off's in every
+line but the header, in 17 s.
+
+The top level's routed ECO and final report now read OpenRCX's parasitics
+(``flow/extract.tcl``), and the hand-off SPEF is that file. Rebuilt from the
+routed databases of 9e1aebe's scripts at f9d4339:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top level, f9d4339
+     - A
+     - B
+   * - ECO before repair: setup, hold
+     - +95.0, +4.1 ps
+     - +67.0, -6.0 ps
+   * - ECO: hold ends mended, cells
+     - 32 ends, 34 cells and 11 branch delays
+     - 91 ends, 92 cells and 9 branch delays
+   * - flow's final setup and hold
+     - +96.8, +7.0 ps
+     - +63.5, +7.1 ps
+   * - sign-off (clocks, slack, electrical): setup, hold
+     - pass, +96.2, +7.1 ps
+     - pass, +67.8, +7.1 ps
+   * - hold cells, top level
+     - 413
+     - 1,069
+
+Flow and sign-off now agree on hold to 0.1 ps. The hold cells rose by 16 in
+A and 72 in B against 9e1aebe's trial build, which the repairs on the
+flow's parasitics had left short. Both counts miss release 1.1's (398 and
+495); the cause in B stands in the run record "The block's edges, supply
+pins and px_ready for release 1.2": the tree puts the gated subtrees of the
+pixel writer's merge stage later than the skid slots that feed them, and the
+repairs at the tree (684 cells), at global routing (280) and in the ECO
+(101) fill the difference. In A, 286 of the cells mend the link inputs at
+the tree. These two misses stand in the README's targets and weaknesses, not
+in ``signoff/pending``: the release run allows nothing open, and whether it
+counts a row of the project's own as open was not tried.
+
 Not run
 -------
 
 The block's sign-off of revision B, its own checks and the revision
-comparison in the record run. On 9e1aebe's trial build only the clocks,
-slack and electrical groups of the block ran, so its power, IR drop, DRC and
-LVS are those of 5887973's revision A alone. The next record run follows
-the mend of B's hold, and the release run follows it.
+comparison in the record run of 5887973. On the trial builds of 9e1aebe's
+and f9d4339's scripts only the clocks, slack and electrical groups of the
+block ran, so their power, IR drop, DRC and LVS are those of 5887973's
+revision A alone. The next record run is the second record run of release
+1.2.

@@ -87,3 +87,5 @@ route-83,scrubbird_rast,a,synthesis at 5223b1f (5887973),final (extracted),106.9
 route-84,scrubbird_rast,b,synthesis at 5223b1f (5887973),final (extracted),46.4,0.0,7.1,0,0,100176,0.83,block_release_1_2.rst
 route-85,scrubbird_rast,a,synthesis at 5223b1f (9e1aebe),final (extracted),99.1,0.0,7.2,0,0,,,release_1_2.rst
 route-86,scrubbird_rast,b,synthesis at 5223b1f (9e1aebe),final (extracted),72.3,0.0,7.1,0,0,,,release_1_2.rst
+route-87,scrubbird_rast,a,synthesis at 5223b1f (f9d4339),final (extracted),96.8,0.0,7.0,0,0,,,release_1_2.rst
+route-88,scrubbird_rast,b,synthesis at 5223b1f (f9d4339),final (extracted),63.5,0.0,7.1,0,0,,,release_1_2.rst

@@ -14,3 +14,12 @@ proc repair_hold_to {margin} {
 proc repair_setup_to {margin} {
   repair_timing -setup -few_cells -setup_margin $margin
 }
+
+# Wire estimates that foretell extraction from the kit's rules file. By
+# default the router's estimates go by set_wire_rc and set_layer_rc alone,
+# and those of revision B's block tree put the merge stage's tail gate 9 ps
+# early against the routed wires; the repairs on them then needed 1,069 hold
+# cells, against 355 on the rules' estimates.
+proc estimate_from_rules {rules} {
+  set_extraction_rules_file $rules
+}

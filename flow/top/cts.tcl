@@ -13,6 +13,11 @@ set block [ord::get_db_block]
 
 set_routing_layers -signal M2-[lindex $top_layers 1] -clock M4-[lindex $top_layers 1]
 set_wire_rc -clock -layer $clock_wire_layer
+# The tree and its repairs estimate wires from the extraction rules, which a
+# later set_wire_rc would set aside: on the layer's values alone the tree
+# balanced revision B's merge stage against the skid slots that feed it 13 ps
+# off the routed wires, and the block took 1,069 hold cells.
+estimate_from_rules $platform/rcx_patterns.rules
 nets_over_engines
 
 puts "placement regions dropped: [drop_regions $block]"

@@ -8,6 +8,8 @@ foreach corner $timing_corners {
 }
 read_kit_corners $timing_corners $views
 kit_setup
+# Estimates from the extraction rules, as at the tree.
+estimate_from_rules $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]

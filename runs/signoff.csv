@@ -35,33 +35,33 @@ scrubbird_rast-a,bench_cycles,9019
 scrubbird_rast-a,bench_render_end_ns,8684.6
 scrubbird_rast-a,bench_render_start_ns,538.9
 scrubbird_rast-a,bench_tile_time_ratio,1.0476
-scrubbird_rast-a,cell_area_um2,5239.73
+scrubbird_rast-a,cell_area_um2,5250.08
 scrubbird_rast-a,core_area_um2,126645
 scrubbird_rast-a,die_area_um2,127462
 scrubbird_rast-a,excepted_endpoints,352
 scrubbird_rast-a,exceptions,14
-scrubbird_rast-a,hold_slack_ns,0.007054
+scrubbird_rast-a,hold_slack_ns,0.007017
 scrubbird_rast-a,max_delays_ns,13.443
 scrubbird_rast-a,period_ns,0.943
-scrubbird_rast-a,power_mw,228.515
-scrubbird_rast-a,setup_slack_ns,0.096219
+scrubbird_rast-a,power_mw,228.022
+scrubbird_rast-a,setup_slack_ns,0.088795
 scrubbird_rast-a,synth_cells,19378
 scrubbird_rast-a,timed_endpoints,42732
-scrubbird_rast-a,wire_length_um,520266
+scrubbird_rast-a,wire_length_um,558019
 scrubbird_rast-b,bench_cycles,9019
 scrubbird_rast-b,bench_render_end_ns,8684.6
 scrubbird_rast-b,bench_render_start_ns,538.9
 scrubbird_rast-b,bench_tile_time_ratio,1.0476
-scrubbird_rast-b,cell_area_um2,5333.19
+scrubbird_rast-b,cell_area_um2,5264.39
 scrubbird_rast-b,core_area_um2,120116
 scrubbird_rast-b,die_area_um2,120919
 scrubbird_rast-b,excepted_endpoints,352
 scrubbird_rast-b,exceptions,14
-scrubbird_rast-b,hold_slack_ns,0.007139
+scrubbird_rast-b,hold_slack_ns,0.006952
 scrubbird_rast-b,max_delays_ns,13.443
 scrubbird_rast-b,period_ns,0.943
-scrubbird_rast-b,power_mw,229.092
-scrubbird_rast-b,setup_slack_ns,0.067786
+scrubbird_rast-b,power_mw,228.663
+scrubbird_rast-b,setup_slack_ns,0.086231
 scrubbird_rast-b,synth_cells,19378
 scrubbird_rast-b,timed_endpoints,42732
-scrubbird_rast-b,wire_length_um,528669
+scrubbird_rast-b,wire_length_um,535218

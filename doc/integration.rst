@@ -52,7 +52,9 @@ stands for ``rast_engine`` or ``scrubbird_rast``.
      - ``<level>.spef``
      - ``final-engine``, ``final-top``
      - extracted from the routed layout with the kit's rules, one file that
-       serves every corner
+       serves every corner. The block's comes from OpenRCX, with the
+       platform's via resistances, and equals sign-off's extraction of the
+       same DEF; the engine's comes from the router's extraction
    * - constraints
      - ``<level>_func.sdc``, ``<level>_shift.sdc``
      - ``handoff``, from the sources and the routed netlist and parasitics

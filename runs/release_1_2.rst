@@ -202,7 +202,7 @@ flow's parasitics had left short. Both counts miss release 1.1's (398 and
 495); the cause in B stands in the run record "The block's edges, supply
 pins and px_ready for release 1.2": the tree puts the gated subtrees of the
 pixel writer's merge stage later than the skid slots that feed them, and the
-repairs at the tree (684 cells), at global routing (280) and in the ECO
+repairs at the tree (688 cells), at global routing (280) and in the ECO
 (101) fill the difference. In A, 286 of the cells mend the link inputs at
 the tree. These two misses stand in the README's targets and weaknesses, not
 in ``signoff/pending``: the release run allows nothing open, and whether it

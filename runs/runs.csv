@@ -89,3 +89,10 @@ route-85,scrubbird_rast,a,synthesis at 5223b1f (9e1aebe),final (extracted),99.1,
 route-86,scrubbird_rast,b,synthesis at 5223b1f (9e1aebe),final (extracted),72.3,0.0,7.1,0,0,,,release_1_2.rst
 route-87,scrubbird_rast,a,synthesis at 5223b1f (f9d4339),final (extracted),96.8,0.0,7.0,0,0,,,release_1_2.rst
 route-88,scrubbird_rast,b,synthesis at 5223b1f (f9d4339),final (extracted),63.5,0.0,7.1,0,0,,,release_1_2.rst
+route-89,rast_engine,a,synthesis at 5223b1f (record run at db048b6),final (extracted),59.2,0.0,7.0,0,0,,,release_1_2_signoff.rst
+route-90,rast_engine,b,synthesis at 5223b1f (record run at db048b6),final (extracted),57.8,0.0,6.4,0,0,,,release_1_2_signoff.rst
+route-91,scrubbird_rast,a,synthesis at 5223b1f (record run at db048b6),final (extracted),96.8,0.0,7.0,0,0,,,release_1_2_signoff.rst
+route-92,scrubbird_rast,b,synthesis at 5223b1f (record run at db048b6),final (extracted),63.5,0.0,7.1,0,0,,,release_1_2_signoff.rst
+route-93,scrubbird_rast,b,synthesis at 5223b1f (db048b6; estimates from the extraction rules at global routing only),final (extracted),61.1,0.0,7.0,0,0,,,release_1_2_signoff.rst
+route-94,scrubbird_rast,a,synthesis at 5223b1f (6a2b09a),final (extracted),88.7,0.0,7.0,0,0,,,release_1_2_signoff.rst
+route-95,scrubbird_rast,b,synthesis at 5223b1f (6a2b09a),final (extracted),86.0,0.0,6.9,0,0,,,release_1_2_signoff.rst

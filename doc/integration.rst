@@ -171,10 +171,10 @@ the view's own modelling: the linear interpolation in its slew and load
 tables, the lumped capacitance that stands for each port's net, and the
 full adder's arc that the writer leaves out.
 
-The results of ``make check-views`` in the release run of release 1.1 (run
-record "Release 1.1") are given below as the view's slack less the flat
-slack over every port check at SS and FF. A positive figure would be
-optimistic.
+The results of ``make check-views`` in the release checkout of release 1.2
+(run record "Release 1.2") are given below as the view's slack less the
+flat slack over every port check at SS, TT and FF. A positive figure would
+be optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -186,30 +186,38 @@ optimistic.
      - result
    * - engine, A
      - 434 pins, 514 shapes
-     - -9.65 ps (``drn_data[232]``, FF, late clock to output) to -1.24 ps
-       (``drn_data[121]``, FF, early clock to output)
+     - -9.52 ps (``drn_data[214]``, TT, late clock to output) to -1.48 ps
+       (``drn_data[184]``, FF, early clock to output)
      - pass
    * - engine, B
      - 434 pins, 510 shapes
-     - -9.06 ps (``drn_data[141]``, FF, late clock to output) to -1.87 ps
-       (``drn_data[186]``, FF, early clock to output)
+     - -9.18 ps (``drn_data[203]``, TT, late clock to output) to -1.69 ps
+       (``drn_data[93]``, FF, early clock to output)
      - pass
    * - block, A
      - 590 pins, 687 shapes
-     - -8.84 ps (``px_valid``, SS, late clock to output) to -2.24 ps
-       (``px_data[42]``, SS, early clock to output)
-     - pass
+     - -10.91 ps (``hrdata[25]``, TT, late clock to output) to -0.02 ps
+       (``hrdata[1]``, TT, early clock to output)
+     - fail: 172 late clock-to-output checks pessimistic beyond the guard
+       and its tolerance, none optimistic
    * - block, B
      - 590 pins, 687 shapes
-     - -9.37 ps (``px_data[46]``, FF, late clock to output) to -1.75 ps
-       (``px_data[9]``, FF, early clock to output)
+     - -9.43 ps (``hwdata[4]``, TT, setup) to -1.10 ps (``hwdata[4]``, TT,
+       hold)
      - pass
 
-``px_ready``'s setup reads -6.42 ps at SS in revision A, against +2.80 ps
-in release 1.0's unguarded view. A chip-level timing with these views is
+In revision A a chip that times the block with its views sees its late
+clock to output up to 3.9 ps later than the guard of 7 ps intends. That is
+safe for the chip, and the check's tolerance of 3 ps exists to keep such
+pessimism small; the cause was not traced, and ``signoff/pending`` lists it.
+
+In release 1.1 (run record "Release 1.1") the four views passed, from
+-9.65 ps to -1.24 ps.
+In release 1.1 ``px_ready``'s setup read -6.42 ps at SS in revision A,
+against +2.80 ps in release 1.0's unguarded view. A chip-level timing with these views is
 pessimistic by the guard at every port of both levels.
 
-After the release the check also compares the TT views. On the release
+After release 1.1 the check also compares the TT views. On that release
 run's layouts it then passed in both revisions over 2,382 port checks of the
 engine and 2,814 of the block at SS, TT and FF, from -9.69 ps to -1.24 ps,
 with none optimistic.
@@ -227,9 +235,10 @@ and ``VSS``, and its extent reached 23 nm beyond the outline on the north
 and south edges and 48 nm on the east edge. From release 1.2 the block's
 rows and power grid stand 0.54 um inside its die ("Scrubbird-RAST
 specification", section "Layers and taps"), and its M9 straps are supply
-pins in the DEF and GDS as in the abstract. On the layouts of 5887973 the
-block passes in both revisions (687 pin shapes, 99 of them the M9 straps),
-and so does the engine.
+pins in the DEF and GDS as in the abstract. In the release checkout of
+release 1.2 both levels pass in both revisions (the engine's 514 and 510
+pin shapes, the block's 687, 99 of them the M9 straps), and the negative
+target fails as it must.
 
 ``make check-pins`` (``REV=a`` or ``REV=b``) holds each level's hand-off pin
 list to the final DEF that it was written from. Every pin shape of the DEF
@@ -260,7 +269,10 @@ check-pins-release-negative`` shows the check failing with a reference of the
 block in which ``gl_data[0]`` lies 0.576 um further north and with a
 reference of the engine that lacks its last VSS strap. On release 1.1's
 layouts built again at e198b4e, each list equalled release 1.1's in both
-revisions, and the negative target failed as it must.
+revisions, and the negative target failed as it must. In the release
+checkout of release 1.2 the engine's lists equal release 1.1's and the
+block's differ only by the 99 allowed supply shapes, in both revisions, and
+``make check-pins`` passes on every list.
 
 Checking the constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -25,8 +25,8 @@ module scrubbird_rast (
   output logic [31:0]  hrdata,
   output logic         irq,
   input  logic         scan_en,
-  input  logic [39:0]  scan_in,
-  output logic [39:0]  scan_out
+  input  logic [44:0]  scan_in,
+  output logic [44:0]  scan_out
 );
 
   // core reset tree: the synchronizer, a register per region (hub, channel,
@@ -329,7 +329,7 @@ module scrubbird_rast (
   );
 
   // top chains are stitched in the layout
-  assign scan_out[39:32] = 8'd0;
+  assign scan_out[44:32] = 13'd0;
 
   // pixel writer
   logic [31:0] tiles;

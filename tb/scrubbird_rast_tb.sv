@@ -44,8 +44,8 @@ module scrubbird_rast_tb;
   logic         irq;
 
   logic         scan_en;
-  logic [39:0]  scan_in;
-  logic [39:0]  scan_out;
+  logic [44:0]  scan_in;
+  logic [44:0]  scan_out;
 
   string test_name;
   int seed;

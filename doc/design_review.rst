@@ -31,8 +31,8 @@ Findings R13 to R15 came from a second review of the plan.
        blending slot when it holds the grant and has no free slot. R is
        measured over each engine's whole run.
      - ``+test=workload``: BENCH PASS in every level's sign-off of the
-       closure run, tile time ratio 1.0476 over 9,019 cycles (FIGURE
-       tile_time_ratio, at most 1.10)
+       closure run, tile time ratio 1.0476 over a span of 8,582 cycles
+       (FIGURE tile_time_ratio, at most 1.10)
    * - R2
      - A 600-entry tile list needs 301 list words and 600 records, more
        than one batch holds, and splitting it restarts the tile at C = 0,

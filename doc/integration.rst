@@ -461,9 +461,14 @@ Resets
 
 ``rst_n`` may be asserted and released at any time, and must stay low for at
 least two ``clk`` cycles with the clock running. ``hresetn`` must be asserted
-and released synchronously to ``hclk``, as AHB-Lite requires. Every flip-flop
-is reset synchronously, and each domain holds its reset notice until the
-other has returned it, so both clocks must run while either reset is
+and released synchronously to ``hclk``, which is stricter than AHB-Lite. The
+slave uses ``hresetn`` directly as a synchronous reset, and an assertion
+inside the setup window of an ``hclk`` edge can reset only part of it at that
+edge, after which the copy of the core registers can capture a snapshot that
+the core is rewriting. A reset source that asserts asynchronously must
+therefore be synchronized to ``hclk`` on assertion as well as release. Every
+flip-flop is reset synchronously, and each domain holds its reset notice until
+the other has returned it, so both clocks must run while either reset is
 asserted.
 
 The two resets are independent and may come in either order. What a reset of

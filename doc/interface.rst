@@ -31,6 +31,13 @@ Clocks and resets
      - in
      - fabric reset, active low, synchronous to ``hclk`` and used directly
 
+While both clocks run, the ``hclk`` period must lie between 1.5 and 4 ``clk``
+periods (2.65 at the rated clocks), so that each domain samples the shortest
+reset notice of the other, one ``hclk`` period or five ``clk`` periods long
+(section "Resets of one domain"). ``hclk`` may stop while ``hresetn`` is high.
+The core goes on, and the copy of the core registers and IRQ_STATUS catch up
+when it runs again.
+
 Every flip-flop is reset synchronously, so both clocks must run while their
 reset is asserted. ``rst_n`` passes the two-stage synchronizer and two register
 stages of the reset tree, so it acts after four ``clk`` edges and is held for
@@ -148,17 +155,19 @@ Records and list beats may be interleaved in any way within a batch, except
 that list body beats follow their header directly. Batch k (counted from 0
 after the core reset) stores its records, in arrival order, as record
 positions 0 to 511 of parameter buffer half (k mod 2), and its list beats in
-index-list memory (k mod 2). A list header takes one list word and its
-entries take one word per two entries, so a part of n entries takes
-1 + ceil(n/2) of the 256 words. List entries are record positions within the
-batch (bits ``[8:0]``; bits ``[15:9]`` must be zero).
+index-list memory (k mod 2). A batch end alone closes an empty batch, which
+takes its parity, counts in BATCHES and raises BATCH_DONE. A list header
+takes one list word and its entries take one word per two entries, so a part
+of n entries takes 1 + ceil(n/2) of the 256 words. List entries are record
+positions within the batch (bits ``[8:0]``; bits ``[15:9]`` must be zero).
 
 A header is followed by ceil(count/8) body beats. Unused entries of the last
 body beat are ignored. A body beat that no header announced is dropped and
 flagged as LIST_OVERFLOW. When a body beat overflows the list memory, the part
 ends with the entries stored before it, and its remaining body beats are
 dropped as stray. When another kind of beat arrives before a part's body is
-complete, the part ends with the entries received so far.
+complete, the part ends with the entries received so far, and no error is
+flagged.
 
 The block begins to render a batch when its batch end has arrived, and renders
 batches in order. The first beat of batch k+2 is held at the head of the intake
@@ -252,12 +261,12 @@ hold. ``px_valid`` does not wait for ``px_ready``.
 
 A tile leaves as 32 consecutive beats, in order of pixel row and then half
 row, with no beat of another tile among them. Tiles of different engines may
-leave in any order, and tiles of one engine leave in the order of their
-rendering. Every tile of a list is drained exactly once, after its last part.
-The exception is a tile closed after a lost list header, which is drained at
-once and drained again as a new tile if a later part of it follows. Pixel
-alpha is 1 - T scaled to 255, and color is the composited sum, as the
-specification's Numerics section gives.
+leave in any order, and tiles of one engine leave in the order in which their
+last parts are rendered. Every tile of a list is drained exactly once, after
+its last part. The exception is a tile closed after a lost list header, which
+is drained at once and drained again as a new tile if a later part of it
+follows. Pixel alpha is 1 - T scaled to 255, and color is the composited sum,
+as the specification's Numerics section gives.
 
 AHB-Lite slave
 --------------
@@ -357,7 +366,8 @@ Registers
      - RO
      - see text
      - ``[0]`` CORE_RESET: the core is in reset; ``[1]`` BUSY: the core holds
-       a batch or a tile; ``[2]`` ENABLED: ENABLE as seen by the core
+       a link beat, a batch or a tile, an open tile included; ``[2]``
+       ENABLED: ENABLE as seen by the core
    * - 0x00C
      - IRQ_STATUS
      - RW1C
@@ -388,19 +398,22 @@ Registers
      - tiles drained since the core reset, modulo 2^32
 
 Unused bits read as 0 and ignore writes. Writes to RO registers are ignored
-and get OKAY. ``irq`` is 1 while any bit of IRQ_STATUS AND IRQ_ENABLE is 1,
-one ``hclk`` cycle after that term changes.
+and get OKAY. A read whose address phase is a write's data phase returns the
+value that the write leaves. ``irq`` is 1 while any bit of IRQ_STATUS AND
+IRQ_ENABLE is 1, one ``hclk`` cycle after that term changes.
 
 The core registers (ERROR, BATCHES, TILES) live in the ``clk`` domain. The
-fabric side keeps a copy of them that is refreshed continuously, a few cycles
-of either clock behind, and reads return that copy. A write of ones to ERROR
-is sent to the core and clears those bits there. A read of ERROR whose address
-phase is the write's data phase or later returns the written bits as 0 until
-a copy taken after the clear has reached the fabric side, so a cleared bit is
-never read again from an older copy. When an error is flagged in the same
-core cycle as the clear arrives, or later, the bit is set again and reads show
-it once that copy has arrived. In IRQ_STATUS, when a core event and a write of
-1 to the same bit meet in one ``hclk`` cycle, the bit stays set.
+fabric side keeps a copy of them that is refreshed continuously, and reads
+return that copy. While both clocks run and no reset notice is up, the copy is
+at most 12 ``hclk`` and 8 ``clk`` periods behind the core, or 16 ``hclk``
+cycles at the rated clocks. A write of ones to ERROR is sent to the core and
+clears those bits there. A read of ERROR whose address phase is the write's
+data phase or later returns the written bits as 0 until a copy taken after the
+clear has reached the fabric side, so a cleared bit is never read again from
+an older copy. When an error is flagged in the same core cycle as the clear
+arrives, or later, the bit is set again and reads show it once that copy has
+arrived. In IRQ_STATUS, when a core event and a write of 1 to the same bit
+meet in one ``hclk`` cycle, the bit stays set.
 
 Resets of one domain
 --------------------
@@ -419,13 +432,14 @@ Resets of one domain
        1, accesses to ERROR, BATCHES and TILES get ERROR, and every other
        register keeps its value and stays accessible.
    * - ``hresetn`` alone
-     - Every AHB register returns to its reset value and ``irq`` falls. The
-       slave answers no transfer while ``hresetn`` is low and ``hreadyout``
-       is 1. In the core, ENABLE falls, so the core finishes the batch that it
-       holds and starts no other until ENABLE is written again. Tiles already
-       given to engines are finished and drained. Core events during the
-       reset (batch done, errors) are held in the core and raise their
-       IRQ_STATUS bits in the first cycles after ``hresetn`` rises.
+     - Every AHB register except STATUS, ERROR, BATCHES and TILES returns to
+       its reset value, and ``irq`` falls. Those four go on showing the core's
+       values. The slave answers no transfer while ``hresetn`` is low and
+       ``hreadyout`` is 1. In the core, ENABLE falls, so the core finishes the
+       batch that it holds and starts no other until ENABLE is written again.
+       Tiles already given to engines are finished and drained. Core events
+       during the reset (batch done, errors) are held in the core and raise
+       their IRQ_STATUS bits in the first cycles after ``hresetn`` rises.
 
 In both cases the other domain sees a synchronized level of the reset, so no
 port accepts a transfer while the logic behind it is in reset. Each domain
@@ -433,9 +447,10 @@ holds its reset notice until the other has seen it, so even a one-cycle core
 reset is seen on the fabric side. STATUS.CORE_RESET rises a few ``hclk``
 cycles after the core reset takes effect and falls about seven ``hclk``
 cycles after it ends, and the core registers answer ERROR for that whole
-time. An ERROR clear still crossing when ``hresetn`` falls is lost, and a core
-event that crosses within a few cycles before ``hresetn`` falls can raise its
-IRQ_STATUS bit again after the reset.
+time. Until CORE_RESET rises, reads of ERROR, BATCHES and TILES return the
+copy from before the reset. An ERROR clear still crossing when ``hresetn``
+falls is lost, and a core event that crosses within a few cycles before
+``hresetn`` falls can raise its IRQ_STATUS bit again after the reset.
 
 Scan
 ----

@@ -165,9 +165,9 @@ that no header announced, is dropped. When a part is cut short, by an
 overflow or by another kind of beat before its body is complete, the intake
 rewrites its header with the number of entries stored, which keeps the list
 walkable. The dispatcher checks each entry as its word arrives, and an entry
-with bits ``[15:9]`` set or at or beyond the record count is skipped. Each of
-these cases raises an error pulse into the ERROR register, and a dropped beat
-still returns its credit.
+with bits ``[15:9]`` set or at or beyond the record count is skipped. Each
+drop and each skipped entry raises an error pulse into the ERROR register, and
+a dropped beat still returns its credit.
 
 Dispatch and engine choice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

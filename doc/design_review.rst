@@ -29,7 +29,8 @@ Findings R13 to R15 came from a second review of the plan.
      - The pixel writer grants a whole tile's drain (32 beats) at a time,
        with a four-beat skid on each engine input. The drain takes a
        blending slot when it holds the grant and has no free slot. R is
-       measured over each engine's whole run.
+       measured at the block's ports, from the first batch end sent to the
+       last tile's first beat offered.
      - ``+test=workload``: BENCH PASS in every level's sign-off of the
        closure run, tile time ratio 1.0476 over a span of 8,582 cycles
        (FIGURE tile_time_ratio, at most 1.10)

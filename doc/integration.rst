@@ -454,9 +454,9 @@ Resets
        ``px_valid`` fall after three.
    * - ``hresetn``
      - active low, synchronous to ``hclk``, used directly
-     - Every AHB-Lite register, which returns to its reset value, and
-       ``irq``, which falls. It acts at the first ``hclk`` edge at which it
-       is low. In the core, ENABLE falls, so the core finishes the batch that
+     - Every AHB-Lite register except STATUS, ERROR, BATCHES and TILES,
+       which go on showing the core's values, and ``irq``, which falls. It
+       acts at the first ``hclk`` edge at which it is low. In the core, ENABLE falls, so the core finishes the batch that
        it holds and starts no other.
 
 ``rst_n`` may be asserted and released at any time, and must stay low for at

@@ -454,16 +454,21 @@ Resets
        ``px_valid`` fall after three.
    * - ``hresetn``
      - active low, synchronous to ``hclk``, used directly
-     - Every AHB-Lite register, which returns to its reset value, and
-       ``irq``, which falls. It acts at the first ``hclk`` edge at which it
-       is low. In the core, ENABLE falls, so the core finishes the batch that
+     - Every AHB-Lite register except STATUS, ERROR, BATCHES and TILES,
+       which go on showing the core's values, and ``irq``, which falls. It
+       acts at the first ``hclk`` edge at which it is low. In the core, ENABLE falls, so the core finishes the batch that
        it holds and starts no other.
 
 ``rst_n`` may be asserted and released at any time, and must stay low for at
 least two ``clk`` cycles with the clock running. ``hresetn`` must be asserted
-and released synchronously to ``hclk``, as AHB-Lite requires. Every flip-flop
-is reset synchronously, and each domain holds its reset notice until the
-other has returned it, so both clocks must run while either reset is
+and released synchronously to ``hclk``, which is stricter than AHB-Lite. The
+slave uses ``hresetn`` directly as a synchronous reset, and an assertion
+inside the setup window of an ``hclk`` edge can reset only part of it at that
+edge, after which the copy of the core registers can capture a snapshot that
+the core is rewriting. A reset source that asserts asynchronously must
+therefore be synchronized to ``hclk`` on assertion as well as release. Every
+flip-flop is reset synchronously, and each domain holds its reset notice until
+the other has returned it, so both clocks must run while either reset is
 asserted.
 
 The two resets are independent and may come in either order. What a reset of

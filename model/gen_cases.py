@@ -706,6 +706,22 @@ def case_queued():
     return stream.beats
 
 
+# A tile of one broad Gaussian takes an engine about 64 cycles, so the four
+# engines render twice as fast as the pixel port drains, and from the ninth
+# tile on rendered tiles wait.
+def case_port_rate():
+    rng = random.Random(19)
+    stream = Stream()
+    batch = stream.batch()
+    for row in range(28, 32):
+        for column in range(16):
+            x = column * TILE + 7.5 + rng.uniform(-1, 1)
+            y = row * TILE + 7.5 + rng.uniform(-1, 1)
+            batch.part(column, row, [batch.add(random_splat(rng, x, y, 9.0, 14.0, rng.randrange(24, 49)))])
+    batch.close()
+    return stream.beats
+
+
 def check_loop(result):
     for tile, job in zip(result.tiles, result.jobs):
         last = job.gaussians[-1]
@@ -795,6 +811,11 @@ def check_halves(result):
     assert finished >= 8, "too few halves tiles reach the cutoff"
 
 
+def check_port_rate(result):
+    for tile in result.tiles:
+        assert tile.blends == TILE * TILE and tile.cutoffs == 0, "port rate tile not fully covered"
+
+
 def check_workload(result):
     for tile in result.tiles:
         assert tile.blends == TILE * TILE * 8 and tile.cutoffs == 0, "workload tile not fully covered"
@@ -819,6 +840,7 @@ CASE_BUILDERS = [
     ("reopen", case_reopen, check_reopen, 0),
     ("skips", case_skips, check_skips, 0),
     ("queued", case_queued, None, 0),
+    ("port_rate", case_port_rate, check_port_rate, 0),
 ]
 
 

@@ -12,6 +12,9 @@ module scrubbird_rast_tb;
   localparam real HCLK_PHASE_NS = 0.317;
   localparam real WATCHDOG_NS = 500000.0;
   localparam int STALL_CYCLES = 20000;
+  localparam int BEATS_PER_TILE = 32;
+  localparam int RATE_AFTER_TILES = 8;
+  localparam int RATE_ALLOWANCE = 1;
   localparam int CLEAR_TO_ERROR_CYCLES [3] = '{0, 3, 6};
 
   logic         clk;
@@ -320,6 +323,34 @@ module scrubbird_rast_tb;
     if (u_receiver.ready_unused != 0) begin
       error($sformatf("px_ready was 1 in %0d cycles without a beat while tiles were still due",
                       u_receiver.ready_unused));
+    end
+  endtask
+
+  // From the ninth tile on the engines hold rendered tiles, so the port must
+  // carry a beat in every ready cycle. A tile may take one ready cycle more
+  // than its 32 beats, counted from the last beat of the tile before it, to
+  // allow for a grant change between tiles.
+  task automatic test_port_rate(string name);
+    int tile_limit;
+    real span;
+    tile_limit = BEATS_PER_TILE + RATE_ALLOWANCE;
+    u_receiver.rate_after_tiles = RATE_AFTER_TILES;
+    run_next(name);
+    u_receiver.rate_after_tiles = -1;
+    if (u_receiver.rate_tiles != u_receiver.instance_count - RATE_AFTER_TILES) begin
+      error($sformatf("port rate measured over %0d tiles, the case has %0d after the first %0d",
+                      u_receiver.rate_tiles, u_receiver.instance_count - RATE_AFTER_TILES, RATE_AFTER_TILES));
+      return;
+    end
+    span = real'(u_receiver.rate_last_cycle - u_receiver.rate_first_cycle + 1);
+    note($sformatf("port rate: %0d tiles from tile %0d in %0.0f cycles, %0.2f cycles a tile, worst %0d ready cycles",
+                   u_receiver.rate_tiles, RATE_AFTER_TILES + 1, span, span / real'(u_receiver.rate_tiles),
+                   u_receiver.rate_tile_worst));
+    note($sformatf("port rate: %0d ready cycles without a beat from tile %0d on", u_receiver.rate_ready_unused,
+                   RATE_AFTER_TILES + 1));
+    if (u_receiver.rate_tile_worst > tile_limit) begin
+      error($sformatf("a tile took %0d ready cycles at the pixel port, more than %0d (%0d without a beat)",
+                      u_receiver.rate_tile_worst, tile_limit, u_receiver.rate_ready_unused));
     end
   endtask
 
@@ -765,6 +796,7 @@ module scrubbird_rast_tb;
         run_next("stacks");
         run_next("skips");
         run_next("queued");
+        test_port_rate("port_rate");
       end
       "cutoff": begin
         run_plain("cutoff", 100, 0);

@@ -41,6 +41,16 @@ module tb_pixel_receiver #(
   longint offer_start_cycle;
   bit offer_pending = 0;
 
+  // port rate window, opened by the first beat after rate_after_tiles tiles
+  int rate_after_tiles = -1;
+  bit rate_open = 0;
+  int rate_tiles = 0;
+  longint rate_first_cycle = -1;
+  longint rate_last_cycle = -1;
+  int rate_ready_unused = 0;
+  int rate_tile_ready = 0;
+  int rate_tile_worst = 0;
+
   int current_tile = -1;
   int current_slot = 0;
   longint current_start_cycle;
@@ -67,6 +77,13 @@ module tb_pixel_receiver #(
     last_tile_start_cycle = -1;
     ready_unused = 0;
     offer_pending = 0;
+    rate_open = 0;
+    rate_tiles = 0;
+    rate_first_cycle = -1;
+    rate_last_cycle = -1;
+    rate_ready_unused = 0;
+    rate_tile_ready = 0;
+    rate_tile_worst = 0;
     current_tile = -1;
     current_slot = 0;
     foreach (instance_used[i]) begin
@@ -240,6 +257,15 @@ module tb_pixel_receiver #(
       instances_used++;
     end
     tiles_received++;
+    if (rate_open) begin
+      rate_tiles++;
+      rate_last_cycle = cycle;
+      if (rate_tile_ready > rate_tile_worst) begin
+        rate_tile_worst = rate_tile_ready;
+      end
+      rate_tile_ready = 0;
+      rate_open = !all_done();
+    end
     if (current_start_cycle > last_tile_start_cycle) begin
       last_tile_start_cycle = current_start_cycle;
     end
@@ -340,6 +366,14 @@ module tb_pixel_receiver #(
       end
     end
 
+    // a tile's ready cycles run from the last beat of the tile before it
+    if (rate_open && px_ready) begin
+      rate_tile_ready++;
+      if (px_valid !== 1'b1) begin
+        rate_ready_unused++;
+      end
+    end
+
     if (px_valid === 1'b1 && !offer_pending) begin
       offer_pending = 1;
       offer_start_cycle = cycle;
@@ -351,6 +385,12 @@ module tb_pixel_receiver #(
         error($sformatf("pixel beat with unknown bits at address %05x", px_addr));
       end
       if (core_reset_acted && reset_low_edges < 4) begin
+        if (rate_after_tiles >= 0 && rate_first_cycle < 0 && current_slot == 0
+            && tiles_received == rate_after_tiles) begin
+          rate_open = 1;
+          rate_first_cycle = cycle;
+          rate_tile_ready = 1;
+        end
         accept(px_addr, px_data);
       end
     end else if (px_valid !== 1'b1) begin

@@ -46,9 +46,11 @@ set_input_delay {*}$core -min 0 [get_ports px_ready]
 # the pin over the engine's north edge.
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 39} {incr chain} {
-    lappend core_scan_inputs "scan_in\[$chain\]"
-    lappend core_scan_outputs "scan_out\[$chain\]"
+for {set chain 0} {$chain < 45} {incr chain} {
+    if {$chain != 39} {
+        lappend core_scan_inputs "scan_in\[$chain\]"
+        lappend core_scan_outputs "scan_out\[$chain\]"
+    }
 }
 set_input_delay {*}$core -max 95 [get_ports $core_scan_inputs]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]

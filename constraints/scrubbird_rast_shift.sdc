@@ -25,13 +25,15 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 set_load 10 [get_ports {hreadyout hresp hrdata[*] irq}]
 
-# chains 0 to 38 on clk
+# chains 0 to 38 and 40 to 44 on clk
 set core [at_mean_arrival clk]
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 39} {incr chain} {
-    lappend core_scan_inputs "scan_in\[$chain\]"
-    lappend core_scan_outputs "scan_out\[$chain\]"
+for {set chain 0} {$chain < 45} {incr chain} {
+    if {$chain != 39} {
+        lappend core_scan_inputs "scan_in\[$chain\]"
+        lappend core_scan_outputs "scan_out\[$chain\]"
+    }
 }
 set_input_delay {*}$core -max 4000 [get_ports $core_scan_inputs]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]

@@ -27,7 +27,8 @@ Findings R13 to R15 came from a second review of the plan.
        316 cycles (R about 1.23).
      - serious
      - The pixel writer grants a whole tile's drain (32 beats) at a time,
-       with a four-beat skid on each engine input. The drain takes a
+       with a three-beat skid on each engine input and a queue of 16 beats
+       in each column's merge. The drain takes a
        blending slot when it holds the grant and has no free slot. R is
        measured at the block's ports, from the first batch end sent to the
        last tile's first beat offered.

@@ -362,6 +362,12 @@ on a routing track within its span.
      - over the engines, x 92.5 to 502.9, between the top level's M7 straps,
        the west engines' chains over the west half and the east engines'
        over the east half, with the top level's own chains spread among them
+   * - north
+     - ``scan_in[44:40]``, ``scan_out[44:40]``
+     - 10
+     - M5
+     - ``clk``
+     - over the vertical channel of both revisions, x 293.2 to 297.1
    * - east
      - none
      - 0
@@ -386,7 +392,7 @@ from the mean clock arrival at the port registers.
      - 420 ps
    * - AHB-Lite in and out, ``irq``
      - 1,100 ps
-   * - ``scan_in[38:0]``, ``scan_out[38:0]``
+   * - ``scan_in[38:0]``, ``scan_out[38:0]``, ``scan_in[44:40]``, ``scan_out[44:40]``
      - 95 ps, nominal
    * - ``scan_in[39]``, ``scan_out[39]``
      - 1,000 ps, nominal
@@ -537,7 +543,7 @@ targets.
 Scan
 ----
 
-Full scan runs through 40 chains with their own ports and one ``scan_en``.
+Full scan runs through 45 chains with their own ports and one ``scan_en``.
 
 .. list-table::
    :header-rows: 1
@@ -548,9 +554,9 @@ Full scan runs through 40 chains with their own ports and one ``scan_en``.
    * - 0 to 31, chains 8e to 8e + 7 in engine e
      - ``clk``
      - at most 1,333
-   * - 32 to 38
+   * - 32 to 38, 40 to 44
      - ``clk``, the top level's own flip-flops
-     - at most 1,396
+     - at most 1,377
    * - 39
      - ``hclk``
      - 145
@@ -560,7 +566,7 @@ the routed layouts, and no chain may exceed 1,500 flip-flops. No chain
 crosses a clock domain or ends on a synchronizer's first stage. ``scan_en``
 must be 0 in functional use. In ``shift`` it is 1, both clocks run at 100 MHz
 and every clock gate is open through its test enable. A full load of the
-longest chain takes 1,396 shift cycles, about 14 us. The RTL ties
+longest chain takes 1,377 shift cycles, about 14 us. The RTL ties
 the scan outputs to 0 and the chains exist from the layout's scan stitch on,
 so test patterns must be made on the netlists of the layout. The stitch
 orders each chain by location, so the order within a chain can differ between

@@ -467,17 +467,17 @@ Scan
      - in
      - shift enable; 0 in functional mode
    * - ``scan_in``
-     - 40
+     - 45
      - in
      - chain inputs
    * - ``scan_out``
-     - 40
+     - 45
      - out
      - chain outputs
 
 The chain count follows the synthesized flip-flop count, so that no chain
 holds more than 1,500 flip-flops. Chains 0 to 31 run through the engines,
-eight each (engine e holds chains 8e to 8e+7). Chains 32 to 38 hold the top's
-``clk`` flip-flops and chain 39 its ``hclk`` flip-flops. Shift runs at
+eight each (engine e holds chains 8e to 8e+7). Chains 32 to 38 and 40 to 44
+hold the top's ``clk`` flip-flops and chain 39 its ``hclk`` flip-flops. Shift runs at
 100 MHz on both clocks. The RTL ties the top's own ``scan_out`` bits to 0,
 and the chains exist from the scan stitch of the layout on.

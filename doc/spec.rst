@@ -128,10 +128,11 @@ unit                    instances                   job
 ``rast_bcast``          ``u_bcast``                 two register stages of the broadcast and two of
                                                     the credit and status return
 ``rast_pixwr``          ``u_pixwr``                 skids, merges, output stage, TILES
-``rast_drain_skid``     ``u_pixwr.g_skid[0..3]``    four 276-bit slots per engine, written from the
-                                                    engine pins, and ``drn_ready``
-``rast_drain_merge``    ``u_pixwr.g_merge[0..1]``   tile grant between two inputs, head and tail
-                                                    registers
+``rast_drain_skid``     ``u_pixwr.g_skid[0..3]``    three 276-bit slots per engine, a head register
+                                                    and two behind it, written from the engine
+                                                    pins, and ``drn_ready``
+``rast_drain_merge``    ``u_pixwr.g_merge[0..1]``   tile grant between two inputs, queue of 16
+                                                    beats: a head register and 15 slots
 ``rast_event_count``    BATCHES, TILES              32-bit event count whose upper half steps on a
                                                     registered carry
 ``rast_ahb``            ``u_ahb``                   AHB-Lite slave, registers, interrupt, crossings
@@ -405,20 +406,29 @@ register in cycle c - 1, which is the pixel writer's register in cycle c - 2.
 Pixel writer
 ~~~~~~~~~~~~
 
-Each engine's beats enter a four-slot skid straight from the engine pins. The
-skid keeps ``drn_ready`` at 1 only while its fill and the beats that may still
-arrive fit its four slots. The first merge level pairs the engines of a
+Each engine's beats enter a three-slot skid straight from the engine pins.
+The skid keeps ``drn_ready`` at 1 only while its fill and the beats that may
+still arrive fit its three slots, which is enough for the half beat a cycle
+that an engine drains. Its oldest beat stands in a head register, which
+drives the merge. The first merge level pairs the engines of a
 column, 0 with 2 in the west and 1 with 3 in the east, and the final level
 pairs the two columns. At each level an input is granted for a whole tile and
 keeps the grant until its last beat has moved, and the grant alternates when
 both inputs wait. A tile therefore leaves as 32 consecutive beats. Each first
-merge holds two beats in a head and a tail register, and its head register
+merge queues 16 beats in a head register and 15 slots, and its head register
 drives the final level directly, so that each bit leaves a merge on one wire.
 
-An engine without the grant fills its skid, loses ``drn_ready`` and stops both
-its beats and its read-port takes. Engines started together settle about 32
-cycles apart, after which their drains, and the free read slots that feed
-them, no longer overlap.
+An engine drains at most half a beat a cycle, two words of each lane's read
+port per beat, while the port moves a beat a cycle. A tile leaves at the
+port's rate only when about half of it is drained ahead, so each column's
+queue takes the column's next tile while the other column's tile is on the
+port. With rendered tiles waiting in both columns and ``px_ready`` at 1, the
+port carries a beat in every cycle. When only one column holds rendered
+tiles, its next tile enters the queue only behind the last beat of the tile on
+the port, and can leave with empty cycles among its beats. An engine whose skid and queue are
+full loses ``drn_ready`` and stops both its beats and its read-port takes.
+Engines started together settle about 32 cycles apart, after which their
+drains, and the free read slots that feed them, no longer overlap.
 
 The output stage loads ``px_valid``, ``px_addr`` and ``px_data`` when
 ``px_ready`` is 1 or ``px_valid`` is 0, which makes ``px_ready`` drive this
@@ -627,8 +637,10 @@ LANES = 4. Its drain needs 64 reads in each lane, as many as the lane's first
 touches, and the free read slots match the drain in number. They do not match
 it in time, which the tile grant and the drain's read-port takes settle.
 
-The pixel port moves one 32-beat tile in 32 cycles for the whole block. Four
-engines finish four tiles every 64N cycles and need 128 beats. The lanes
+The pixel port moves one 32-beat tile in 32 cycles for the whole block, since
+each column's merge queue holds half of its next tile while the other
+column's tile leaves (section Pixel writer). Four engines finish four tiles
+every 64N cycles and need 128 beats. The lanes
 therefore set the rate for N >= 2 and the port sets it below (N >= 4 at 8
 lanes). Because the coverage unit forms one Gaussian every four cycles, the
 lanes also set the rate only while Gaussians cover on average at least four
@@ -677,7 +689,10 @@ trial synthesis below set the lane count and with it these sizes.
 The cell settings of the sign-off limits, 54,000 for the engine and 28,000
 for the top level, are twice the estimates and are not planned sizes. They
 bound the size check, which allows 1.5 times each, 81,000 and 42,000
-synthesized cells. The planned sizes lie within both.
+synthesized cells. The planned sizes lie within both. The merge queues of 16
+beats (section Pixel writer), which came after the freeze, take the top
+level's own logic to 32,160 synthesized cells with 16,662 flip-flops, also
+within the check.
 
 Trial synthesis
 ~~~~~~~~~~~~~~~
@@ -719,7 +734,9 @@ squares, the exponent constant, opacity, transmittance and three color
 weights. The coverage unit's setup divides B by A for K, takes the roots SA
 and SD and a reciprocal, and each row unit takes a square root. The top level's
 own count exceeds its 14,000 mainly through the pixel writer's skids, four
-slots of 276 bits for each engine, which hold 4,484 of its 9,865 flip-flops.
+slots of 276 bits for each engine, which held 4,484 of its 9,865 flip-flops
+at the freeze. With the merge queues of 16 beats for each column, the skids
+and merges hold 12,338 of its 16,662.
 
 The engine's size check allows 81,000 synthesized cells. LANES = 8 fails it
 and LANES = 4 passes, and 4 is also nearer the estimate, so LANES = 4. Each
@@ -738,13 +755,16 @@ own top-level ports.
 domain                   flip-flops  chains  per chain    chain numbers
 =======================  ==========  ======  ===========  ==========================
 each engine, ``clk``     11,262      8       about 1,408  8e to 8e + 7 in engine e
-top level, ``clk``       9,730       7       about 1,390  32 to 38
+top level, ``clk``       16,517      12      about 1,376  32 to 38, 40 to 44
 top level, ``hclk``      135         1       135          39
 =======================  ==========  ======  ===========  ==========================
 
-This gives 40 chains, with 40 ``scan_in`` and 40 ``scan_out`` ports, and eight
-scan ports each way on the engine. An engine may gain 738 flip-flops and the
-top level's ``clk`` domain 770 before either needs another chain.
+This gives 45 chains, with 45 ``scan_in`` and 45 ``scan_out`` ports, and eight
+scan ports each way on the engine. The top level's ``clk`` domain needed five
+chains more when the merge queues took 16 beats, and the new chains took
+ports 40 to 44, so that chain 39 stays the ``hclk`` one. An engine may gain
+738 flip-flops and the top level's ``clk`` domain 1,483 before either needs
+another chain.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -870,28 +890,34 @@ instance       place      orientation  pin edge
 ``u_engine3``  northeast  MY           south
 =============  =========  ===========  ==================================
 
-Drain buses cannot share the 10 um channels with the broadcast, so they run
-south on M7 over the southern engines. Each southern engine carries its own
-bus and its northern neighbour's, 556 wires at the M7 pitch of 0.064 um, or 47
-um once the router's 25% derating is counted, 23% of its width. Spreading the
+The skids' outputs cannot share the 10 um channels with the broadcast, so
+they run south on M7 over the southern engines. Each southern engine carries
+its own skid's bits and its northern neighbour's, 552 wires at the M7 pitch
+of 0.064 um, or 47 um once the router's 25% derating is counted, 23% of its
+width. Spreading the
 drain pins along the pin edge makes these wires pass between the top level's
 M7 straps at a regular pitch and leaves no band of the engine's M6 unfed.
 
-Each column's two skids and its first merge stand in the strip under the
-southern engine in twelve slices of 23 bits, each slice in a placement region
-under the drain pins of its bits. A bit therefore comes down from its pins on
-M7, meets a buffer in the strip that drives its skid registers, and leaves the
-merge's head register on one wire along the strip. The final stage, the skids'
-and merges' control and the last-beat bit, which that control reads, stand in
-a 50 um region at the foot of the vertical channel, with the ``px_*`` pins
-about it. With one region for each column, the merges sat at the channel's
-foot and drew all 552 skid bits of a column along the 16.2 um strip, which
-overflowed global routing (route-30).
+Each column's two skids stand in the horizontal channel in twelve slices of
+23 bits, each slice in a placement region beside the drain pins of its bits,
+and its first merge stands in the strip under the southern engine in twelve
+slices of the same bits. A bit therefore enters its skid through a delay
+buffer by its pins, leaves the skid's head register through a strong buffer
+on M7 over the southern engine, meets a buffer in the strip that drives its
+merge's slots, and leaves the merge's head register on one wire along the
+strip. Each slice holds its own copy of every clock gate of its registers.
+Each column's skid control stands in the middle of its channel slices. The final
+stage, the merges' control and the last-beat bit, which that control reads,
+stand in a 50 um region at the foot of the vertical channel, with the
+``px_*`` pins about it. The channel's slices leave its first 16 um at the hub
+free for the broadcast. With one region for each column, the merges sat at the
+channel's foot and drew all 552 skid bits of a column along the 16.2 um
+strip, which overflowed global routing (route-30).
 
 No cell can stand over an engine, and the top level has only M7 there, which
 runs north-south. Each scan pin over an engine therefore gets a buffer in the
-horizontal channel straight below it, and the nets over the engines, drain
-and scan, take no repair buffers.
+horizontal channel straight below it, and the nets over the engines, from
+the skids' heads and the scan pins, take no repair buffers.
 
 Pins
 ~~~~
@@ -911,6 +937,8 @@ north  AHB-Lite, ``irq``, ``hclk``, ``hresetn``,   M5     over revision B's hub,
 north  scan ports of chains 0 to 38 (78)           M7     over the engines between the M7
                                                           straps, each engine's chains
                                                           above its column
+north  scan ports of chains 40 to 44 (10)          M5     over the vertical channel of
+                                                          both revisions
 east   none                                               abuts the ISP
 =====  ==========================================  =====  ==================================
 

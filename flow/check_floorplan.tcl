@@ -634,7 +634,7 @@ if {[file exists $top_def]} {
     set own [expr {[llength $engines] * $engine_chains}]
     set total [scan_inputs $def]
     for {set index $own} {$index < $total} {incr index} {
-      dict set plan_chains $index [expr {$index < $total - $hclk_chains ? "clk" : "hclk"}]
+      dict set plan_chains $index [expr {$index in $hclk_chain_ports ? "hclk" : "clk"}]
     }
     check_chains $def top $plan_chains
     foreach name $engines {

@@ -1,4 +1,7 @@
-module rast_drain_skid (
+module rast_drain_skid #(
+  parameter int DEPTH = 3,
+  localparam int BODY = DEPTH - 1
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
@@ -12,10 +15,8 @@ module rast_drain_skid (
   input  logic         pop
 );
 
-  localparam int BODY = 3;
-
-  // Four slots: a head register, which drives the merge on one wire a bit,
-  // and three behind it. A beat into an empty skid, or into a skid whose
+  // A head register, which drives the merge on one wire a bit, and DEPTH - 1
+  // slots behind it. A beat into an empty skid, or into a skid whose
   // only beat leaves, goes straight to the head. As in the merge, the body's
   // fill is a thermometer code and its pointers are one-hot.
   logic [2:0]      fill;
@@ -69,7 +70,7 @@ module rast_drain_skid (
       slot_open <= filled_next[BODY-1] ? '0 : write_at_next;
       // a beat reaches the skid two cycles after the engine sees ready, so
       // ready is kept only while the beats that may still come fit
-      drn_ready <= 4'(fill_next) + 4'(drn_ready) + 4'(ready_before) <= 4'd3;
+      drn_ready <= 4'(fill_next) + 4'(drn_ready) + 4'(ready_before) <= 4'(DEPTH - 1);
       ready_before <= drn_ready;
     end
   end

@@ -101,15 +101,39 @@ proc strap_keepouts {pattern low high} {
 }
 
 # Nets that cross an engine, over which no buffer can stand, run there on M7
-# and are left whole by repairs: the engines' drain beats on their way over a
-# south engine to the strip, and the nets between the top level's pins over
-# the engines and their buffers in the horizontal channel.
+# and are left whole by repairs: the skids' heads on their way over a south
+# engine to the strip, and the nets between the top level's pins over the
+# engines and their buffers in the horizontal channel. The engines' drain
+# outputs, which reach their skids in the channel, are kept whole too.
 proc nets_over_engines {} {
   global engine_orientation over_engine_pin_layer
   set nets {}
   foreach engine [dict keys $engine_orientation] {
     foreach pin [get_pins -quiet $engine/drn_*] {
       lappend nets [get_nets -of_objects $pin]
+    }
+  }
+  # a skid's head register in the channel drives its merge in the strip, over
+  # the southern engine, until the placement buffers that wire; one that ends
+  # a chain at a port keeps its net open to the port's buffer
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match skid_wire_* [$net getName]]} {
+      lappend nets [get_nets [$net getName]]
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match {u_pixwr.g_skid*.u_skid.head*} [string map {\\ {}} [$inst getName]]]} {
+      continue
+    }
+    set net [[$inst findITerm QN] getNet]
+    set launched 0
+    foreach iterm [$net getITerms] {
+      if {[string match skid_launch_* [[$iterm getInst] getName]]} {
+        set launched 1
+      }
+    }
+    if {!$launched && [llength [$net getBTerms]] == 0} {
+      lappend nets [get_nets [string map {[ \\[ ] \\]} [$net getName]]]
     }
   }
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -125,6 +149,19 @@ proc nets_over_engines {} {
   }
   set_dont_touch $nets
   return [llength $nets]
+}
+
+# The scan stitch and the placement's buffers take the skids' head nets
+# again after global placement.
+proc release_skid_heads {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match {u_pixwr.g_skid*.u_skid.head*} [string map {\\ {}} [$inst getName]]]} {
+      [[$inst findITerm QN] getNet] setDoNotTouch 0
+      incr count
+    }
+  }
+  return $count
 }
 
 proc pin_layer {bterm} {

@@ -56,7 +56,9 @@ set pin_sides {
 # Scan chains follow the ports: each engine's own in engine order, then the
 # top level's clk chains and, last, its hclk chains.
 set chain_limit 1500
-set hclk_chains 1
+# Chain 39 is the hclk domain's. The clk domain's chains take 32 to 38 and,
+# from 40 on, those that the pixel writer's merge queues added.
+set hclk_chain_ports {39}
 
 # taps: the stock spacing, and the reach that the row fill holds every point
 # to, 3 um inside the kit's rule of 30 um
@@ -101,6 +103,11 @@ set gate_setup_floor 20.0
 # 99th percentile on placement and global routes, and after routing the
 # flow's own extraction's, 7 ps at most at either corner.
 set top_hold_margin 5.0
+# global routing's allowance among the pixel writer's slices, and the
+# bands' margin of about one gcell into the engines' edges
+set slice_overflow_limit 100
+set stray_overflow_limit 2
+set channel_edge_margin 2.4
 set top_eco_hold_margin 7.0
 set top_hold_delay_cells {HB*xp67_ASAP7_75t_L}
 # Sign-off holds port registers within 5% of the period (47.2 ps) of the mean

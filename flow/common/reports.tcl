@@ -217,3 +217,57 @@ proc report_clock_offsets {name insts clock} {
       $scene [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $clock $mean]
   }
 }
+
+# The horizontal channel's box with a margin above and below, and the
+# strip's with the margin above, as {x0 y0 x1 y1} in microns.
+proc pixel_writer_bands {size margin} {
+  set x0 [dict get $size hub_w]
+  set x1 [dict get $size die_w]
+  set y0 [dict get $size channel_y]
+  set y1 [expr {$y0 + [dict get $size channel_h]}]
+  return [list [list $x0 [expr {$y0 - $margin}] $x1 [expr {$y1 + $margin}]] \
+    [list $x0 0 $x1 [expr {[dict get $size strip_h] + $margin}]]]
+}
+
+# Tracks of overflow in a congestion report, inside any of some boxes and
+# outside them all.
+proc congestion_by_band {report boxes} {
+  set inside 0
+  set outside 0
+  if {![file exists $report]} {
+    return [dict create inside 0 outside 0]
+  }
+  set file [open $report]
+  set over ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {congestion:([0-9]+)} $line -> value]} {
+      set over $value
+    } elseif {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> bx0 by0 bx1 by1]} {
+      set within 0
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$bx0 >= $x0 && $bx1 <= $x1 && $by0 >= $y0 && $by1 <= $y1} {
+          set within 1
+        }
+      }
+      if {$over eq ""} {
+        incr outside
+      } elseif {$within} {
+        incr inside $over
+      } else {
+        incr outside $over
+      }
+      set over ""
+    }
+  }
+  close $file
+  return [dict create inside $inside outside $outside]
+}
+
+# violations in a detailed routing report
+proc drc_count {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type} [read $file]]
+  close $file
+  return $count
+}

@@ -396,7 +396,7 @@ proc scan_stitch {block flops ports avoid_last {by_clock_net 0}} {
 # Port indices of the chains at the top level: each engine's in engine order,
 # as many as an engine has scan inputs, then the top level's clk chains and
 # its hclk chains last.
-proc chain_plan {block engines hclk_count} {
+proc chain_plan {block engines hclk_ports} {
   set per_engine 0
   foreach mterm [[[$block findInst [lindex $engines 0]] getMaster] getMTerms] {
     if {[string match {scan_in*} [$mterm getName]]} {
@@ -414,8 +414,14 @@ proc chain_plan {block engines hclk_count} {
   for {} {$index < $total} {incr index} {
     lappend own $index
   }
-  dict set plan clk [lrange $own 0 end-$hclk_count]
-  dict set plan hclk [lrange $own end-[expr {$hclk_count - 1}] end]
+  set clk {}
+  foreach index $own {
+    if {$index ni $hclk_ports} {
+      lappend clk $index
+    }
+  }
+  dict set plan clk $clk
+  dict set plan hclk $hclk_ports
   return $plan
 }
 

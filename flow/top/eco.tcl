@@ -38,6 +38,9 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+# The slew repair's buffers on the merges' wide select trees took revision
+# B's setup from +101 ps to -22 ps, so setup is repaired after them.
+repair_timing -setup
 unset_dont_use $top_hold_delay_cells
 foreach line [delay_failing_branches $block $top_branch_hold_margin $top_branch_delay_cells] {
   puts "branch delay: $line"

@@ -1,15 +1,20 @@
 source [file dirname [info script]]/../common/stage.tcl
 
-# pixel writer in the south strip: each column's skids and first merge in
-# slices of bits under the drain pins of their bits; the final stage, the
-# skids' and merges' control and the last-beat bit, which that control reads,
-# at the foot of the vertical channel
+# pixel writer: each column's skids in slices of bits in the horizontal
+# channel next to the drain pins of their bits, its first merge in slices of
+# the south strip below them; the final stage, the skids' and merges' control
+# and the last-beat bit, which that control reads, at the foot of the
+# vertical channel
 set strip_slices 12
 set strip_regions {
   middle {u_pixwr.*}
 }
 set strip_ports {middle {px_*}}
 set strip_middle 50.0
+set channel_mouth 16.0
+set strip_taper 0.6
+set skid_control_width 20.0
+set added_pin_margin 0.5
 
 set engine_results $::env(ENGINE_RESULTS)
 source $engine_results/geometry.tcl
@@ -178,7 +183,7 @@ place_edge_pins [interleave [list [ports_matching $block {px_data*}] [ports_matc
   $south_pin_layer south [expr {$middle - $px_span / 2}] [expr {$middle + $px_span / 2}] 0
 place_edge_pins {clk rst_n} $south_pin_layer south $pin_edge_margin [expr {$pin_edge_margin + 2}] 0
 
-set chains [chain_plan $block $engines $hclk_chains]
+set chains [chain_plan $block $engines $hclk_chain_ports]
 set hub_pins [interleave [list [ports_matching $block {hwdata*}] [ports_matching $block {hrdata*}] \
   [ports_matching $block {hsel haddr* htrans* hwrite hsize* hburst* hprot* hready hreadyout hresp irq hclk hresetn scan_en}]]]
 foreach index [dict get $chains hclk] {
@@ -197,15 +202,27 @@ foreach engine $engines {
   set column [expr {$number % 2}]
   lset columns $column [concat [lindex $columns $column] [list $pairs]]
 }
+# The clk chains that the merge queues added, from 40 on, end over the
+# vertical channel's north end, so that every earlier pin keeps its place.
 set own {}
+set added {}
 foreach index [dict get $chains clk] {
-  lappend own [dict get $scan $index]
+  if {$index < [lindex $hclk_chain_ports 0]} {
+    lappend own [dict get $scan $index]
+  } else {
+    lappend added {*}[dict get $scan $index]
+  }
 }
 set engine_pairs [concat [interleave [lindex $columns 0]] [interleave [lindex $columns 1]]]
 set over [expr {[dict get $first hub_w] + $pin_edge_margin}]
 set die_w [dict get $first die_w]
 place_edge_pins [interleave [list $engine_pairs $own]] $over_engine_pin_layer north \
   $over [expr {$die_w - $pin_edge_margin}] $height [strap_keepouts $m7_strap $over $die_w]
+# both revisions' vertical channels hold them
+set added_low [expr {max([dict get $geometry a vchannel_x], [dict get $geometry b vchannel_x]) + $added_pin_margin}]
+set added_high [expr {min([dict get $geometry a vchannel_x], [dict get $geometry b vchannel_x]) \
+  + [dict get $first channel_w] - $added_pin_margin}]
+place_edge_pins $added $north_pin_layer north $added_low $added_high $height
 if {![all_pins_placed]} {
   error "top-level pins left unplaced"
 }
@@ -258,10 +275,11 @@ proc strip_group {block name box} {
 }
 
 # Each column's two skids and its first merge are cut into slices of bits,
-# each in a region under the drain pins of its bits. The bits then come down
-# from the pins, and only the merged bits run along the strip to the final
-# stage. With one region a column, the merges sat at the foot of the channel
-# and drew all 552 skid bits of the column along the strip.
+# the skids' in the horizontal channel next to the drain pins of their bits
+# and the merge's in the strip straight below. The skids' head registers come
+# down over the southern engine, and only the merged bits run along the strip
+# to the final stage. With one region a column, the merges sat at the foot of
+# the channel and drew all 552 skid bits of the column along the strip.
 proc drain_bit {pin} {
   if {[regexp {^drn_data\[([0-9]+)\]$} $pin -> bit]} {
     return $bit
@@ -294,15 +312,59 @@ proc drain_bit_order {block engine} {
 set slice_members [dict create]
 foreach inst [$block getInsts] {
   set inst_name [string map {\\ {}} [$inst getName]]
-  if {[regexp {^u_pixwr\.g_skid\[([0-9])\]\.u_skid\.g_slot\[[0-9]\]\.stored\[([0-9]+)\]} $inst_name -> unit bit]} {
-    dict lappend slice_members [expr {$unit % 2}],$bit $inst
-  } elseif {[regexp {^u_pixwr\.g_merge\[([0-9])\]\.u_merge\.(head|tail)\[([0-9]+)\]} $inst_name -> unit - bit]} {
-    dict lappend slice_members $unit,$bit $inst
+  if {[regexp {^u_pixwr\.g_skid\[([0-9])\]\.u_skid\.(head|g_slot\[[0-9]+\]\.stored)\[([0-9]+)\]} $inst_name -> unit - bit]} {
+    dict lappend slice_members channel,[expr {$unit % 2}],$bit $inst
+  } elseif {[regexp {^u_pixwr\.g_merge\[([0-9])\]\.u_merge\.(head|g_slot\[[0-9]+\]\.stored)\[([0-9]+)\]} $inst_name -> unit - bit]} {
+    dict lappend slice_members strip,$unit,$bit $inst
   }
 }
+set channel_y0 [dict get $size channel_y]
+set channel_y1 [expr {$channel_y0 + [dict get $size channel_h]}]
+set bands [dict create strip [list 0 $strip] channel [list $channel_y0 $channel_y1]]
 set column_spans [dict create \
   0 [list u_engine0 u_engine2 $hub [expr {$middle_x - $strip_middle / 2}]] \
   1 [list u_engine1 u_engine3 [expr {$middle_x + $strip_middle / 2}] $width]]
+
+# A slice's registers take their gated clock from a copy of their clock gate
+# in the slice. With one gate a slot, each gated clock ran the width of the
+# column, and the channel and the strip overflowed with them at global
+# routing.
+proc gate_copies {block group registers suffix} {
+  set loads [dict create]
+  foreach inst $registers {
+    set clock [$inst findITerm CLK]
+    set driver [net_driver [$clock getNet]]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      dict lappend loads [[$driver getInst] getName] $clock
+    }
+  }
+  set copies 0
+  dict for {name clocks} $loads {
+    set gate [$block findInst $name]
+    set copy [odb::dbInst_create $block [$gate getMaster] ${name}_$suffix]
+    set gated [odb::dbNet_create $block ${name}_$suffix]
+    foreach iterm [$gate getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "GCLK"} {
+        [$copy findITerm $pin] connect $gated
+      } elseif {[$iterm getNet] ne "NULL"} {
+        [$copy findITerm $pin] connect [$iterm getNet]
+      }
+    }
+    foreach clock $clocks {
+      $clock disconnect
+      $clock connect $gated
+    }
+    $group addInst $copy
+    set output [[$gate findITerm GCLK] getNet]
+    if {[llength [$output getITerms]] == 1} {
+      odb::dbInst_destroy $gate
+      odb::dbNet_destroy $output
+    }
+    incr copies
+  }
+  return $copies
+}
 foreach side {0 1} {
   lassign [dict get $column_spans $side] south_engine north_engine low high
   set bits [drain_bit_order $block $south_engine]
@@ -311,24 +373,78 @@ foreach side {0 1} {
   }
   set bits [lsearch -all -inline -not -exact $bits 275]
   set per_slice [expr {([llength $bits] + $strip_slices - 1) / $strip_slices}]
-  set step [expr {($high - $low) / double($strip_slices)}]
-  for {set slice 0} {$slice < $strip_slices} {incr slice} {
-    set x0 [expr {$low + $slice * $step}]
-    set group [strip_group $block strip_${side}_$slice [list $x0 0 [expr {$x0 + $step}] $strip]]
-    set registers {}
-    foreach bit [lrange $bits [expr {$slice * $per_slice}] [expr {($slice + 1) * $per_slice - 1}]] {
-      foreach inst [dict get $slice_members $side,$bit] {
-        $group addInst $inst
-        dict set taken [$inst getName] 1
-        lappend registers $inst
+  foreach band {strip channel} {
+    lassign [dict get $bands $band] y0 y1
+    # In the channel, which has no middle region, the slices span the
+    # engine's pin edge, short of the channel's mouth at the hub, where the
+    # broadcast enters. In the strip, every merged bit of the column passes
+    # the slices next to the final stage, so those are the wider, up to
+    # 1 + strip_taper times the width of the farthest.
+    set weights {}
+    for {set slice 0} {$slice < $strip_slices} {incr slice} {
+      set toward [expr {$side == 0 ? $slice : $strip_slices - 1 - $slice}]
+      set taper [expr {$band eq "strip" ? $strip_taper : 0.0}]
+      lappend weights [expr {1.0 + $taper * $toward / ($strip_slices - 1.0)}]
+    }
+    if {$band eq "channel"} {
+      set edge [[$block findInst $south_engine] getBBox]
+      set low [expr {[$edge xMin] / double($dbu)}]
+      set high [expr {[$edge xMax] / double($dbu)}]
+      if {$side == 0} {
+        set low [expr {$low + $channel_mouth}]
       }
     }
-    set logic [region_logic $registers taken]
-    foreach inst $logic {
-      $group addInst $inst
+    set unit [expr {($high - $low) / [tcl::mathop::+ {*}$weights]}]
+    set x1 $low
+    for {set slice 0} {$slice < $strip_slices} {incr slice} {
+      set x0 $x1
+      set x1 [expr {$x0 + [lindex $weights $slice] * $unit}]
+      set group [strip_group $block ${band}_${side}_$slice [list $x0 $y0 $x1 $y1]]
+      set registers {}
+      foreach bit [lrange $bits [expr {$slice * $per_slice}] [expr {($slice + 1) * $per_slice - 1}]] {
+        foreach inst [dict get $slice_members $band,$side,$bit] {
+          $group addInst $inst
+          dict set taken [$inst getName] 1
+          lappend registers $inst
+        }
+      }
+      set logic [region_logic $registers taken]
+      foreach inst $logic {
+        $group addInst $inst
+      }
+      set copies [gate_copies $block $group $registers ${band}_$slice]
+      puts "region ${band}_${side}_$slice: [llength $registers] registers, [llength $logic] cells of their logic,\
+        $copies clock gates"
     }
-    puts "region strip_${side}_$slice: [llength $registers] registers, [llength $logic] cells of their logic"
   }
+}
+
+# Each column's skid control, and the last-beat bit that the merge's control
+# reads, stand in the middle of the column's channel slices, which it drives.
+# At the crossing with the vertical channel, beside the engines' drn_valid
+# and drn_ready pins, its wires joined the broadcast to the east column and
+# overflowed global routing there.
+foreach side {0 1} {
+  set engine [lindex [dict get $column_spans $side] 0]
+  set edge [[$block findInst $engine] getBBox]
+  set center [expr {([$edge xMin] + [$edge xMax]) / 2.0 / $dbu}]
+  set group [strip_group $block channel_control_$side [list [expr {$center - $skid_control_width / 2}] \
+    $channel_y0 [expr {$center + $skid_control_width / 2}] $channel_y1]]
+  set registers {}
+  foreach inst [$block getInsts] {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    if {![dict exists $taken [$inst getName]] && [[$inst getMaster] isSequential]
+        && [regexp {^u_pixwr\.g_skid\[([0-9])\]\.u_skid\.} $inst_name -> unit] && $unit % 2 == $side} {
+      $group addInst $inst
+      dict set taken [$inst getName] 1
+      lappend registers $inst
+    }
+  }
+  set logic [region_logic $registers taken]
+  foreach inst $logic {
+    $group addInst $inst
+  }
+  puts "region channel_control_$side: [llength $registers] registers, [llength $logic] cells of their logic"
 }
 
 foreach {name patterns} $strip_regions {

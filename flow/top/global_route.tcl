@@ -15,6 +15,9 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+source $engine_results/geometry.tcl
+set size [dict get $geometry $rev]
+
 set_routing_layers -signal M2-[lindex $top_layers 1] -clock M4-[lindex $top_layers 1]
 # At the stock 0.25, and in revision b at 0.2 and again at 0.15 once the hold
 # repair took delay cells, a few gcell edges came out one track over, each
@@ -53,10 +56,19 @@ report_top_hold_classes global_route 0.0
 report_new_buffers global_route $before
 puts "global_route: worst hold slack [format %.1f [worst_slack -min]] ps"
 
-# Detailed routing starts only from routes without overflow; a congested
-# result is kept under another name for a look at its report.
-if {[file exists $results/congestion.rpt]} {
+# Detailed routing starts only from routes without overflow, except for a
+# few tracks among the pixel writer's slices: in the horizontal channel,
+# whose rows the skids fill and along which the broadcast runs, and in the
+# strip, where the merges' slots meet their head bits on the way to the
+# final stage. Elsewhere a single gcell edge one track over, such as a scan
+# pin's net over an engine, passes too. Detailed routing closed such routes
+# without a violation, and the route stage fails on any. A congested result
+# is kept under another name for a look at its report.
+set overflow [congestion_by_band $results/congestion.rpt [pixel_writer_bands $size $channel_edge_margin]]
+if {[dict get $overflow outside] > $stray_overflow_limit || [dict get $overflow inside] > $slice_overflow_limit} {
   save_stage global_route_congested
-  error "global routing leaves overflow: see $results/congestion.rpt"
+  error "global routing leaves overflow ([dict get $overflow inside] tracks among the pixel writer's slices,\
+    [dict get $overflow outside] elsewhere): see $results/congestion.rpt"
 }
+puts "global_route: [dict get $overflow inside] tracks of overflow among the pixel writer's slices"
 save_stage global_route

@@ -43,7 +43,7 @@ proc buffer_pins_over_engines {block y} {
 }
 
 # Each drain output of an engine reaches its skid registers through a buffer
-# among them in the strip. The wire over the engine, which takes no repair,
+# among them in the channel. The wire over the engine, which takes no repair,
 # then ends on one input with a sharp edge, and hold repair, which the skid
 # slots' gated clocks need, can pad the buffer's own net.
 proc buffer_drain_outputs {block master_name} {
@@ -89,13 +89,72 @@ proc buffer_drain_outputs {block master_name} {
   return $count
 }
 
+# Each skid's head register in the channel reaches its merge in the strip
+# over the southern engine, where no cell can stand. A buffer beside the
+# register drives that wire, which takes no repair, and a buffer among the
+# merge's cells in the strip receives it; the register's loads in the
+# channel, its scan successor, stay on its own net. Driven by the register
+# itself, up to 38 of the wires missed the slew limit after routing.
+proc buffer_skid_heads {block launch_name landing_name below_y} {
+  set launch_master [[ord::get_db] findMaster $launch_name]
+  set landing_master [[ord::get_db] findMaster $landing_name]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    if {![regexp {^u_pixwr\.g_skid\[([0-9])\]\.u_skid\.head\[([0-9]+)\]} $inst_name -> unit bit]} {
+      continue
+    }
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    $net setDoNotTouch 0
+    set far {}
+    set x 0
+    set y 0
+    foreach load [$net getITerms] {
+      lassign [$load getAvgXY] found load_x load_y
+      if {$load ne $output && $load_y < $below_y * $dbu} {
+        lappend far $load
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    set name skid${unit}_head$bit
+    set launch [odb::dbInst_create $block $launch_master skid_launch_$name]
+    set landing [odb::dbInst_create $block $landing_master skid_landing_$name]
+    set wire [odb::dbNet_create $block skid_wire_$name]
+    set inner [odb::dbNet_create $block skid_landing_net_$name]
+    foreach load $far {
+      $load disconnect
+      $load connect $inner
+    }
+    [$launch findITerm A] connect $net
+    [$launch findITerm Y] connect $wire
+    [$landing findITerm A] connect $wire
+    [$landing findITerm Y] connect $inner
+    lassign [$output getAvgXY] found out_x out_y
+    $launch setLocation $out_x $out_y
+    $launch setPlacementStatus PLACED
+    $landing setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+    $landing setPlacementStatus PLACED
+    incr count
+  }
+  global_connect
+  return $count
+}
+
 # The strip's regions have placed their cells. Kept, they would push the new
 # buffers below and the placement repair's out of the strip's slices.
 puts "placement regions dropped: [drop_regions $block]"
-puts "drain outputs buffered in the strip: [buffer_drain_outputs $block BUFx2_ASAP7_75t_L]"
+puts "drain outputs buffered among their skids: [buffer_drain_outputs $block HB4xp67_ASAP7_75t_L]"
 
 source $::env(ENGINE_RESULTS)/geometry.tcl
 set size [dict get $geometry $rev]
+puts "skid heads buffered over the southern engines: [buffer_skid_heads $block BUFx4f_ASAP7_75t_L\
+  BUFx2_ASAP7_75t_L [dict get $size channel_y]]"
 set channel_middle [expr {[dict get $size channel_y] + [dict get $size channel_h] / 2}]
 puts "pins over the engines buffered in the channel: [buffer_pins_over_engines $block $channel_middle]"
 

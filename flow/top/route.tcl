@@ -21,4 +21,8 @@ check_placement
 
 set_routing_layers -signal M2-[lindex $top_layers 1] -clock M4-[lindex $top_layers 1]
 detailed_route -output_drc $results/route_drc.rpt -verbose 1
+set violations [drc_count $results/route_drc.rpt]
+if {$violations > 0} {
+  error "detailed routing leaves $violations violations: see $results/route_drc.rpt"
+}
 save_stage route

@@ -22,7 +22,7 @@ proc join_engine_chains {block engine first count} {
 }
 
 set engines [lsort -dictionary [dict keys $engine_orientation]]
-set chains [chain_plan $block $engines $hclk_chains]
+set chains [chain_plan $block $engines $hclk_chain_ports]
 foreach engine $engines {
   join_engine_chains $block $engine {*}[dict get $chains $engine]
 }

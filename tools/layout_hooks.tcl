@@ -23,3 +23,13 @@ proc repair_setup_to {margin} {
 proc estimate_from_rules {rules} {
   set_extraction_rules_file $rules
 }
+
+# Slew, capacitance and fanout repair alone. By default the router also
+# buffers nets into and over hardened blocks for sharper edges against
+# switching neighbours, which no limit of the project asks for: in the block's
+# routed ECO that took 1,984 buffers in 1,761 nets of revision B, whose wires
+# were routed anew, and setup from +101 ps to -22 ps.
+proc repair_limits {} {
+  set_signoff_parts -noise_cures 0
+  repair_design
+}

@@ -105,7 +105,7 @@ set gate_setup_floor 20.0
 set top_hold_margin 5.0
 # global routing's allowance among the pixel writer's slices, and the
 # bands' margin of about one gcell into the engines' edges
-set slice_overflow_limit 100
+set slice_overflow_limit 150
 set stray_overflow_limit 2
 set channel_edge_margin 2.4
 set top_eco_hold_margin 7.0

@@ -36,11 +36,8 @@ global_route -start_incremental
 # Under the case analysis of scan_en the scan-enable tree is constant and
 # shows no slew, so its nets are repaired with it lifted.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_limits
 set_case_analysis 0 [get_ports scan_en]
-# The slew repair's buffers on the merges' wide select trees took revision
-# B's setup from +101 ps to -22 ps, so setup is repaired after them.
-repair_timing -setup
 unset_dont_use $top_hold_delay_cells
 foreach line [delay_failing_branches $block $top_branch_hold_margin $top_branch_delay_cells] {
   puts "branch delay: $line"

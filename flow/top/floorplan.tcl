@@ -12,7 +12,6 @@ set strip_regions {
 set strip_ports {middle {px_*}}
 set strip_middle 50.0
 set channel_mouth 16.0
-set strip_taper 0.6
 set skid_control_width 20.0
 set added_pin_margin 0.5
 
@@ -377,15 +376,7 @@ foreach side {0 1} {
     lassign [dict get $bands $band] y0 y1
     # In the channel, which has no middle region, the slices span the
     # engine's pin edge, short of the channel's mouth at the hub, where the
-    # broadcast enters. In the strip, every merged bit of the column passes
-    # the slices next to the final stage, so those are the wider, up to
-    # 1 + strip_taper times the width of the farthest.
-    set weights {}
-    for {set slice 0} {$slice < $strip_slices} {incr slice} {
-      set toward [expr {$side == 0 ? $slice : $strip_slices - 1 - $slice}]
-      set taper [expr {$band eq "strip" ? $strip_taper : 0.0}]
-      lappend weights [expr {1.0 + $taper * $toward / ($strip_slices - 1.0)}]
-    }
+    # broadcast enters.
     if {$band eq "channel"} {
       set edge [[$block findInst $south_engine] getBBox]
       set low [expr {[$edge xMin] / double($dbu)}]
@@ -394,11 +385,10 @@ foreach side {0 1} {
         set low [expr {$low + $channel_mouth}]
       }
     }
-    set unit [expr {($high - $low) / [tcl::mathop::+ {*}$weights]}]
-    set x1 $low
+    set step [expr {($high - $low) / $strip_slices}]
     for {set slice 0} {$slice < $strip_slices} {incr slice} {
-      set x0 $x1
-      set x1 [expr {$x0 + [lindex $weights $slice] * $unit}]
+      set x0 [expr {$low + $slice * $step}]
+      set x1 [expr {$x0 + $step}]
       set group [strip_group $block ${band}_${side}_$slice [list $x0 $y0 $x1 $y1]]
       set registers {}
       foreach bit [lrange $bits [expr {$slice * $per_slice}] [expr {($slice + 1) * $per_slice - 1}]] {

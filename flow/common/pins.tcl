@@ -122,7 +122,7 @@ proc nets_over_engines {} {
     }
   }
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match {u_pixwr.g_skid*.u_skid.head*} [string map {\\ {}} [$inst getName]]]} {
+    if {![string match {u_pixwr.g_skid*.u_skid.head\[*} [string map {\\ {}} [$inst getName]]]} {
       continue
     }
     set net [[$inst findITerm QN] getNet]
@@ -156,7 +156,7 @@ proc nets_over_engines {} {
 proc release_skid_heads {block} {
   set count 0
   foreach inst [$block getInsts] {
-    if {[string match {u_pixwr.g_skid*.u_skid.head*} [string map {\\ {}} [$inst getName]]]} {
+    if {[string match {u_pixwr.g_skid*.u_skid.head\[*} [string map {\\ {}} [$inst getName]]]} {
       [[$inst findITerm QN] getNet] setDoNotTouch 0
       incr count
     }

@@ -37,6 +37,10 @@ global_route -start_incremental
 # shows no slew, so its nets are repaired with it lifted.
 unset_case_analysis [get_ports scan_en]
 repair_limits
+# The scan-enable tree is built here, and its new nets, routed after this
+# estimate, came out up to 0.44 ns against the limit of 0.32, so slews are
+# repaired again to 40% below their limits.
+repair_design -slew_margin 40
 set_case_analysis 0 [get_ports scan_en]
 unset_dont_use $top_hold_delay_cells
 foreach line [delay_failing_branches $block $top_branch_hold_margin $top_branch_delay_cells] {

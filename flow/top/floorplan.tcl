@@ -341,7 +341,7 @@ proc gate_copies {block group registers suffix} {
   dict for {name clocks} $loads {
     set gate [$block findInst $name]
     set copy [odb::dbInst_create $block [$gate getMaster] ${name}_$suffix]
-    set gated [odb::dbNet_create $block ${name}_$suffix]
+    set gated [odb::dbNet_create $block ${name}_${suffix}_gclk]
     foreach iterm [$gate getITerms] {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "GCLK"} {

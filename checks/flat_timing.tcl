@@ -63,12 +63,18 @@ foreach line [split $annotation "\n"] {
     incr unannotated
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
-      set net [get_nets -quiet -of_objects [get_ports -quiet $name]]
+      set port [get_ports -quiet $name]
+      set found [expr {$port ne ""}]
+      set net [get_nets -quiet -of_objects $port]
     } else {
+      set found 1
       set net [get_nets -quiet -of_objects $pin]
     }
+    # an output pin left open drives nothing; a name not found counts
     if {$net eq ""} {
-      incr loaded
+      if {!$found} {
+        incr loaded
+      }
     } elseif {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0
         || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
       incr loaded

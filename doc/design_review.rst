@@ -33,8 +33,8 @@ Findings R13 to R15 came from a second review of the plan.
        measured at the block's ports, from the first batch end sent to the
        last tile's first beat offered.
      - ``+test=workload``: BENCH PASS in every level's sign-off of the
-       closure run, tile time ratio 1.0476 over a span of 8,582 cycles
-       (FIGURE tile_time_ratio, at most 1.10)
+       record run of e6c5c4c, tile time ratio 1.0417 over a span of 8,534
+       cycles (FIGURE tile_time_ratio, at most 1.10)
    * - R2
      - A 600-entry tile list needs 301 list words and 600 records, more
        than one batch holds, and splitting it restarts the tile at C = 0,

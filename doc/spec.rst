@@ -691,7 +691,7 @@ for the top level, are twice the estimates and are not planned sizes. They
 bound the size check, which allows 1.5 times each, 81,000 and 42,000
 synthesized cells. The planned sizes lie within both. The merge queues of 16
 beats (section Pixel writer), which came after the freeze, take the top
-level's own logic to 32,160 synthesized cells with 16,662 flip-flops, also
+level's own logic to 32,150 synthesized cells with 16,662 flip-flops, also
 within the check.
 
 Trial synthesis
@@ -1034,7 +1034,7 @@ Full scan uses SDFH flip-flops. The flow swaps them in after the floorplan and
 stitches the chains by location after global placement, by clock domain,
 without ending a chain on a synchronizer's first stage. At the top level a
 chain takes the registers of one clock gate after another, so that
-consecutive registers share a gate's tree: the strip's skid slots and the
+consecutive registers share a gate's tree: the pixel writer's slots and the
 intake's rows hang on gates whose trees differ by tens of picoseconds, and a
 chain that hopped between them needed a hold buffer on nearly every shift
 path. In ``shift`` both

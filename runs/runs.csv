@@ -96,3 +96,19 @@ route-92,scrubbird_rast,b,synthesis at 5223b1f (record run at db048b6),final (ex
 route-93,scrubbird_rast,b,synthesis at 5223b1f (db048b6; estimates from the extraction rules at global routing only),final (extracted),61.1,0.0,7.0,0,0,,,release_1_2_signoff.rst
 route-94,scrubbird_rast,a,synthesis at 5223b1f (6a2b09a),final (extracted),88.7,0.0,7.0,0,0,,,release_1_2_signoff.rst
 route-95,scrubbird_rast,b,synthesis at 5223b1f (6a2b09a),final (extracted),86.0,0.0,6.9,0,0,,,release_1_2_signoff.rst
+route-96,scrubbird_rast,a,synthesis at f892b97 (merge queues of 16 beats; skids and merges in the strip),global placement (stopped: slice at 124%),,,,,,,,pixel_port_rate.rst
+route-97,scrubbird_rast,a,synthesis at f892b97 (skids in the channel),global route (stopped),13.8,0.0,4.1,1217,,,,pixel_port_rate.rst
+route-98,scrubbird_rast,a,synthesis at f892b97 (skid heads buffered at both ends; clock gate copies per slice),global route (stopped),75.1,0.0,-21.6,175,,,,pixel_port_rate.rst
+route-99,scrubbird_rast,a,synthesis at f892b97 (HB2 drain buffers; skid control placed three ways),global route (stopped),,,,17 to 1443,,,,pixel_port_rate.rst
+route-100,scrubbird_rast,a,synthesis with three-slot skids,final (extracted),39.4,0.0,4.3,31,0,,,pixel_port_rate.rst
+route-100,scrubbird_rast,b,synthesis with three-slot skids,final (extracted),17.8,0.0,6.6,11,0,,,pixel_port_rate.rst
+route-101,scrubbird_rast,a,synthesis with three-slot skids (HB4 drain buffers),final (extracted),6.2,0.0,,69,0,,,pixel_port_rate.rst
+route-102,scrubbird_rast,a,synthesis with three-slot skids (BUFx4f at the skid heads),global route (stopped),94.5,0.0,5.1,119,,,,pixel_port_rate.rst
+route-102,scrubbird_rast,b,synthesis with three-slot skids (BUFx4f at the skid heads),final (extracted),-21.7,-53.8,6.9,22,0,,,pixel_port_rate.rst
+route-104,scrubbird_rast,a,synthesis with three-slot skids (150 tracks allowed),final (extracted),22.6,0.0,2.5,119,0,,,pixel_port_rate.rst
+route-105,scrubbird_rast,a,synthesis with three-slot skids (ECO without edge cures),final (extracted),108.1,0.0,2.4,119,0,,,pixel_port_rate.rst
+route-105,scrubbird_rast,b,synthesis with three-slot skids (ECO without edge cures),final (extracted),94.2,0.0,7.1,22,0,,,pixel_port_rate.rst
+route-106,scrubbird_rast,a,synthesis with three-slot skids (f4e07e3),final (extracted),86.7,0.0,7.0,49,0,,,pixel_port_rate.rst
+route-106,scrubbird_rast,b,synthesis with three-slot skids (f4e07e3),final (extracted),70.3,0.0,4.0,11,0,,,pixel_port_rate.rst
+route-107,scrubbird_rast,a,synthesis with three-slot skids (533c737),final (extracted),87.0,0.0,6.8,49,0,,,pixel_port_rate.rst
+route-107,scrubbird_rast,b,synthesis with three-slot skids (533c737),final (extracted),70.5,0.0,7.0,11,0,,,pixel_port_rate.rst

@@ -126,7 +126,21 @@ module rast_ahb (
   logic [1:0]  events_new;
   logic [1:0]  events_pending;
 
-  assign clear_take = clear_req_core && !clear_ack && !core_notice && !fabric_block;
+  // A clear raised before a core reset names bits that the reset has lost.
+  // The fabric side withdraws it only once it sees the reset's notice, and
+  // the withdrawal can arrive here after the notice has ended, so after a
+  // reset the core takes no clear until it has seen the request low with its
+  // notice ended.
+  logic clear_armed;
+
+  assign clear_take = clear_req_core && !clear_ack && clear_armed && !fabric_block;
+
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      clear_armed <= 1'b0;
+    else if (!core_notice && !clear_req_core)
+      clear_armed <= 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     if (core_rst) begin

@@ -9,6 +9,7 @@ module rast_drain_merge #(
   input  logic [1:0][275:0] in_head,
   output logic [1:0]        in_pop,
   output logic              out_valid,
+  output logic              out_full,
   output logic [275:0]      out_head,
   input  logic              out_pop
 );
@@ -141,6 +142,9 @@ module rast_drain_merge #(
   end
 
   assign out_valid = head_valid;
+  // a full queue holds DEPTH beats of one tile: the final stage waits for it
+  // before it starts the column's tile on the port
+  assign out_full = !room;
   assign out_head = head;
 
 endmodule

@@ -49,6 +49,7 @@ module rast_pixwr (
   // first level: engine0 with engine2 under the west engines, engine1 with
   // engine3 under the east ones
   logic [1:0]        merge_valid;
+  logic [1:0]        merge_full;
   logic [1:0][275:0] merge_head;
   logic [1:0]        merge_pop;
   logic [1:0]        column_busy;
@@ -69,6 +70,7 @@ module rast_pixwr (
       .in_head   ({skid_head[side + 2], skid_head[side]}),
       .in_pop    ({skid_pop[side + 2], skid_pop[side]}),
       .out_valid (merge_valid[side]),
+      .out_full  (merge_full[side]),
       .out_head  (merge_head[side]),
       .out_pop   (merge_pop[side])
     );
@@ -86,11 +88,21 @@ module rast_pixwr (
   end
 
   // final level and output stage
+  //
+  // An engine drains half a beat a cycle, so a column's tile leaves at one
+  // beat a cycle only when half of it is queued before its first beat leaves.
+  // Between tiles the stage therefore starts a column whose merge queue is
+  // full (16 beats), taking turns when both are. A column with a partly
+  // filled queue starts only while the other column holds nothing, since its
+  // tile could otherwise hold the port at half rate while the other column's
+  // tile waits; this keeps a lone column's tile as early as the drain allows.
   logic         output_rst;
   logic         locked;
   logic         locked_side;
   logic         last_served;
+  logic [1:0]   ready_side;
   logic         pick;
+  logic         available;
   logic         load;
   logic         move;
   logic         px_last;
@@ -100,20 +112,24 @@ module rast_pixwr (
     output_rst <= rst;
   end
 
+  assign ready_side[0] = merge_full[0] || (merge_valid[0] && !column_busy[1]);
+  assign ready_side[1] = merge_full[1] || (merge_valid[1] && !column_busy[0]);
+
   always_comb begin
     if (locked)
       pick = locked_side;
-    else if (merge_valid == 2'b11)
+    else if (ready_side == 2'b11)
       pick = !last_served;
     else
-      pick = merge_valid[1];
+      pick = ready_side[1];
   end
 
+  assign available = locked ? merge_valid[pick] : ready_side[pick];
   assign source = merge_head[pick];
 
   // px_ready drives the load enable of the output stage in the same cycle
   assign load = px_ready || !px_valid;
-  assign move = load && merge_valid[pick];
+  assign move = load && available;
   assign merge_pop = move ? 2'b01 << pick : 2'b00;
 
   always_ff @(posedge clk) begin
@@ -135,7 +151,7 @@ module rast_pixwr (
     if (port_rst || output_rst)
       px_valid <= 1'b0;
     else if (load)
-      px_valid <= merge_valid[pick];
+      px_valid <= available;
   end
 
   // The output registers load through a clock gate, so that px_ready ends at

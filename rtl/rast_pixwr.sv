@@ -53,10 +53,12 @@ module rast_pixwr (
   logic [1:0][275:0] merge_head;
   logic [1:0]        merge_pop;
   logic [1:0]        column_busy;
+  logic [1:0]        column_draining;
 
   for (genvar side = 0; side < 2; side++) begin : g_merge
     logic merge_rst;
     logic holding;
+    logic draining;
 
     always_ff @(posedge clk) begin
       merge_rst <= rst;
@@ -77,14 +79,18 @@ module rast_pixwr (
 
     // busy of the column, registered beside its merge
     always_ff @(posedge clk) begin
-      if (merge_rst)
+      if (merge_rst) begin
         holding <= 1'b0;
-      else
+        draining <= 1'b0;
+      end else begin
         holding <= drn_valid[side] || drn_valid[side + 2] || skid_valid[side] || skid_valid[side + 2]
                    || merge_valid[side];
+        draining <= drn_valid[side] || drn_valid[side + 2] || skid_valid[side] || skid_valid[side + 2];
+      end
     end
 
     assign column_busy[side] = holding;
+    assign column_draining[side] = draining;
   end
 
   // final level and output stage
@@ -112,8 +118,8 @@ module rast_pixwr (
     output_rst <= rst;
   end
 
-  assign ready_side[0] = merge_full[0] || (merge_valid[0] && !column_busy[1]);
-  assign ready_side[1] = merge_full[1] || (merge_valid[1] && !column_busy[0]);
+  assign ready_side[0] = merge_full[0] || (merge_valid[0] && !merge_valid[1] && !column_draining[1]);
+  assign ready_side[1] = merge_full[1] || (merge_valid[1] && !merge_valid[0] && !column_draining[0]);
 
   always_comb begin
     if (locked)

@@ -117,6 +117,16 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree cts_tree $timing_corners
+report_top_hold_classes cts_stitched 0.0
+
+# The chains were stitched by place and clock net before the tree existed.
+# The merge and skid slots each sit behind their own clock gate copies, whose
+# subtrees differ by 10 to 20 ps, and nearly every shift link between them
+# took a hold cell. The chains are reordered by leaf on the tree's arrivals.
+foreach line [restitch_chains $block $restitch_penalty $restitch_deadband $restitch_gate_penalty] {
+  puts "restitch: $line"
+}
+estimate_parasitics -placement
 report_clock_offsets link_inputs [port_flops $block {gl_*}] clk
 report_top_hold_classes cts_unrepaired 0.0
 

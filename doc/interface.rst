@@ -449,7 +449,10 @@ cycles after the core reset takes effect and falls about seven ``hclk``
 cycles after it ends, and the core registers answer ERROR for that whole
 time. Until CORE_RESET rises, reads of ERROR, BATCHES and TILES return the
 copy from before the reset. An ERROR clear still crossing when ``hresetn``
-falls is lost, and a core event that crosses within a few cycles before
+falls is lost, and so is one still crossing when the core reset takes
+effect, since the bits that it names are lost with the reset. An error
+flagged after the core reset ends reads 1 until ERROR is written again. A
+core event that crosses within a few cycles before
 ``hresetn`` falls can raise its IRQ_STATUS bit again after the reset.
 
 Scan

@@ -1,5 +1,5 @@
 module rast_drain_merge #(
-  parameter int DEPTH = 16,
+  parameter int DEPTH = 18,
   localparam int BODY = DEPTH - 1
 ) (
   input  logic              clk,
@@ -9,7 +9,6 @@ module rast_drain_merge #(
   input  logic [1:0][275:0] in_head,
   output logic [1:0]        in_pop,
   output logic              out_valid,
-  output logic              out_full,
   output logic [275:0]      out_head,
   input  logic              out_pop
 );
@@ -31,9 +30,11 @@ module rast_drain_merge #(
   // out_head directly, so that each of the 276 bits leaves the merge on one
   // wire to the final stage. The queue holds the next tile of the column
   // while the other column's tile is on the port: an engine drains half a
-  // beat a cycle, so a tile leaves at one beat a cycle only when about half
-  // of it is ahead in this queue, the skid and the engine's own queue. The
-  // body's fill is a thermometer code and its pointers are one-hot, so the
+  // beat a cycle, so a tile leaves at one beat a cycle only when half of it
+  // is ahead. With exactly half a tile here, an engine held by a full queue
+  // restarts its drain too late to keep up, which at two Gaussians a pixel
+  // stalled the drains and slowed the engines to 41 port cycles a tile, so
+  // the queue holds two beats more. The body's fill is a thermometer code and its pointers are one-hot, so the
   // slot enables, the room flag and the head's select are registers that
   // take no count arithmetic.
   logic            head_valid;
@@ -142,9 +143,6 @@ module rast_drain_merge #(
   end
 
   assign out_valid = head_valid;
-  // a full queue holds DEPTH beats of one tile: the final stage waits for it
-  // before it starts the column's tile on the port
-  assign out_full = !room;
   assign out_head = head;
 
 endmodule

@@ -49,16 +49,13 @@ module rast_pixwr (
   // first level: engine0 with engine2 under the west engines, engine1 with
   // engine3 under the east ones
   logic [1:0]        merge_valid;
-  logic [1:0]        merge_full;
   logic [1:0][275:0] merge_head;
   logic [1:0]        merge_pop;
   logic [1:0]        column_busy;
-  logic [1:0]        column_draining;
 
   for (genvar side = 0; side < 2; side++) begin : g_merge
     logic merge_rst;
     logic holding;
-    logic draining;
 
     always_ff @(posedge clk) begin
       merge_rst <= rst;
@@ -72,43 +69,28 @@ module rast_pixwr (
       .in_head   ({skid_head[side + 2], skid_head[side]}),
       .in_pop    ({skid_pop[side + 2], skid_pop[side]}),
       .out_valid (merge_valid[side]),
-      .out_full  (merge_full[side]),
       .out_head  (merge_head[side]),
       .out_pop   (merge_pop[side])
     );
 
     // busy of the column, registered beside its merge
     always_ff @(posedge clk) begin
-      if (merge_rst) begin
+      if (merge_rst)
         holding <= 1'b0;
-        draining <= 1'b0;
-      end else begin
+      else
         holding <= drn_valid[side] || drn_valid[side + 2] || skid_valid[side] || skid_valid[side + 2]
                    || merge_valid[side];
-        draining <= drn_valid[side] || drn_valid[side + 2] || skid_valid[side] || skid_valid[side + 2];
-      end
     end
 
     assign column_busy[side] = holding;
-    assign column_draining[side] = draining;
   end
 
   // final level and output stage
-  //
-  // An engine drains half a beat a cycle, so a column's tile leaves at one
-  // beat a cycle only when half of it is queued before its first beat leaves.
-  // Between tiles the stage therefore starts a column whose merge queue is
-  // full (16 beats), taking turns when both are. A column with a partly
-  // filled queue starts only while the other column holds nothing, since its
-  // tile could otherwise hold the port at half rate while the other column's
-  // tile waits; this keeps a lone column's tile as early as the drain allows.
   logic         output_rst;
   logic         locked;
   logic         locked_side;
   logic         last_served;
-  logic [1:0]   ready_side;
   logic         pick;
-  logic         available;
   logic         load;
   logic         move;
   logic         px_last;
@@ -118,24 +100,20 @@ module rast_pixwr (
     output_rst <= rst;
   end
 
-  assign ready_side[0] = merge_full[0] || (merge_valid[0] && !merge_valid[1] && !column_draining[1]);
-  assign ready_side[1] = merge_full[1] || (merge_valid[1] && !merge_valid[0] && !column_draining[0]);
-
   always_comb begin
     if (locked)
       pick = locked_side;
-    else if (ready_side == 2'b11)
+    else if (merge_valid == 2'b11)
       pick = !last_served;
     else
-      pick = ready_side[1];
+      pick = merge_valid[1];
   end
 
-  assign available = locked ? merge_valid[pick] : ready_side[pick];
   assign source = merge_head[pick];
 
   // px_ready drives the load enable of the output stage in the same cycle
   assign load = px_ready || !px_valid;
-  assign move = load && available;
+  assign move = load && merge_valid[pick];
   assign merge_pop = move ? 2'b01 << pick : 2'b00;
 
   always_ff @(posedge clk) begin
@@ -157,7 +135,7 @@ module rast_pixwr (
     if (port_rst || output_rst)
       px_valid <= 1'b0;
     else if (load)
-      px_valid <= available;
+      px_valid <= merge_valid[pick];
   end
 
   // The output registers load through a clock gate, so that px_ready ends at

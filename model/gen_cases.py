@@ -722,6 +722,34 @@ def case_port_rate():
     return stream.beats
 
 
+# The workload's tiles with two covering Gaussians each. The lanes render such
+# a tile in 128 cycles, so four engines need the pixel port's full rate of 32
+# cycles a tile.
+def case_port_pairs():
+    rng = random.Random(20)
+    stream = Stream()
+    for rows in (range(4, 8), range(8, 12)):
+        batch = stream.batch()
+        for row in rows:
+            for column in range(4, 12):
+                entries = []
+                for _ in range(2):
+                    x = column * TILE + 7.5 + rng.uniform(-3, 3)
+                    y = row * TILE + 7.5 + rng.uniform(-3, 3)
+                    entries.append(batch.add(random_splat(rng, x, y, 9.0, 14.0, rng.randrange(24, 49))))
+                batch.part(column, row, entries)
+        batch.close()
+    return stream.beats
+
+
+# a body beat with no header, then an empty batch
+def case_stray_body():
+    stream = Stream()
+    stream.batch().close()
+    stream.beats.insert(0, (BODY, rast_model.body_bits([1, 2, 3, 4, 5, 6, 7, 8])))
+    return stream.beats
+
+
 def check_loop(result):
     for tile, job in zip(result.tiles, result.jobs):
         last = job.gaussians[-1]
@@ -816,6 +844,12 @@ def check_port_rate(result):
         assert tile.blends == TILE * TILE and tile.cutoffs == 0, "port rate tile not fully covered"
 
 
+def check_port_pairs(result):
+    assert len(result.tiles) == 64, "port pairs case must hold 64 tiles"
+    for tile in result.tiles:
+        assert tile.blends == TILE * TILE * 2 and tile.cutoffs == 0, "port pairs tile not fully covered"
+
+
 def check_workload(result):
     for tile in result.tiles:
         assert tile.blends == TILE * TILE * 8 and tile.cutoffs == 0, "workload tile not fully covered"
@@ -841,6 +875,8 @@ CASE_BUILDERS = [
     ("skips", case_skips, check_skips, 0),
     ("queued", case_queued, None, 0),
     ("port_rate", case_port_rate, check_port_rate, 0),
+    ("port_pairs", case_port_pairs, check_port_pairs, 0),
+    ("stray_body", case_stray_body, None, rast_model.LIST_OVERFLOW),
 ]
 
 

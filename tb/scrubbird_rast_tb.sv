@@ -16,6 +16,11 @@ module scrubbird_rast_tb;
   localparam int RATE_AFTER_TILES = 8;
   localparam int RATE_ALLOWANCE = 1;
   localparam int CLEAR_TO_ERROR_CYCLES [3] = '{0, 3, 6};
+  localparam int PAIRS_UNTIL_TILES = 56;
+  localparam real PAIRS_TILE_LIMIT = 1.1 * BEATS_PER_TILE;
+  localparam int CLEAR_RESET_QUARTERS = 48;
+  localparam int CLEAR_RESET_READS = 32;
+  localparam int CLEAR_RESET_SETTLE = 40;
 
   logic         clk;
   logic         rst_n;
@@ -58,6 +63,9 @@ module scrubbird_rast_tb;
   int batches_before = 0;
   int tiles_before = 0;
   logic [4:0] errors_before = 0;
+
+  longint case_batch_end_cycle = -1;
+  int batches_sent_before = 0;
 
   scrubbird_rast dut (
     .clk       (clk),
@@ -284,20 +292,39 @@ module scrubbird_rast_tb;
   // the span starts when the first batch end is sent, before any blend can
   // start, and ends when the last tile's first beat is offered, after its
   // last blend, so it takes no pipeline allowance off
-  task automatic report_tile_time();
+  task automatic report_tile_time(string name, longint span_start, bit figures);
     real entries_per_tile;
     real tile_cycles;
     real span;
     real ratio;
     entries_per_tile = real'(u_sender.entry_count) / real'(u_sender.tile_count);
     tile_cycles = real'(TILE_PIXELS) * entries_per_tile / real'(LANES);
-    span = real'(u_receiver.last_tile_start_cycle - u_sender.first_batch_end_cycle);
+    span = real'(u_receiver.last_tile_start_cycle - span_start);
     ratio = span / (real'(u_receiver.instance_count) / real'(ENGINES) * tile_cycles);
-    note($sformatf("workload: %0d tiles, N = %0.2f, %0.0f cycles a tile at %0d lanes, span %0.0f cycles",
-                   u_receiver.instance_count, entries_per_tile, tile_cycles, LANES, span));
-    $display("FIGURE tile_time_ratio %0.4f", ratio);
-    $display("FIGURE render_start_ns %0.1f", u_sender.first_batch_end_ns);
-    $display("FIGURE render_end_ns %0.1f", u_receiver.last_beat_ns);
+    note($sformatf("%s: %0d tiles, N = %0.2f, %0.0f cycles a tile at %0d lanes, span %0.0f cycles",
+                   name, u_receiver.instance_count, entries_per_tile, tile_cycles, LANES, span));
+    if (figures) begin
+      $display("FIGURE tile_time_ratio %0.4f", ratio);
+      $display("FIGURE render_start_ns %0.1f", u_sender.first_batch_end_ns);
+      $display("FIGURE render_end_ns %0.1f", u_receiver.last_beat_ns);
+    end else begin
+      note($sformatf("%s: tile time ratio %0.4f", name, ratio));
+    end
+  endtask
+
+  // the sender keeps the first batch end of the run's first case, so a later
+  // case takes its own from the count of batch ends sent
+  task automatic watch_first_batch_end();
+    batches_sent_before = u_sender.batches_sent;
+    case_batch_end_cycle = -1;
+    fork
+      begin
+        while (u_sender.batches_sent == batches_sent_before) begin
+          @(negedge clk);
+        end
+        case_batch_end_cycle = u_sender.cycle;
+      end
+    join_none
   endtask
 
   task automatic test_workload(int ready_percent);
@@ -309,7 +336,7 @@ module scrubbird_rast_tb;
     wait_done("workload");
     print_cycles();
     if (ready_percent >= 100) begin
-      report_tile_time();
+      report_tile_time("workload", u_sender.first_batch_end_cycle, 1);
     end
     final_checks(1, 2'b11, u_sender.expected_errors);
   endtask
@@ -351,6 +378,42 @@ module scrubbird_rast_tb;
     if (u_receiver.rate_tile_worst > tile_limit) begin
       error($sformatf("a tile took %0d ready cycles at the pixel port, more than %0d (%0d without a beat)",
                       u_receiver.rate_tile_worst, tile_limit, u_receiver.rate_ready_unused));
+    end
+  endtask
+
+  // with two Gaussians a pixel four engines need 32 cycles a tile, the port's
+  // own rate, so the window leaves out the first eight tiles and the last
+  // eight, which fewer engines drain
+  task automatic test_port_pairs(string name);
+    int tiles;
+    real span;
+    real tile_cycles;
+    tiles = PAIRS_UNTIL_TILES - RATE_AFTER_TILES;
+    u_receiver.rate_after_tiles = RATE_AFTER_TILES;
+    u_receiver.rate_until_tiles = PAIRS_UNTIL_TILES;
+    watch_first_batch_end();
+    run_next(name);
+    u_receiver.rate_after_tiles = -1;
+    u_receiver.rate_until_tiles = -1;
+    if (case_batch_end_cycle < 0) begin
+      error($sformatf("case %s: no batch end seen on the link", name));
+    end else begin
+      report_tile_time(name, case_batch_end_cycle, 0);
+    end
+    if (u_receiver.rate_tiles != tiles) begin
+      error($sformatf("port rate measured over %0d tiles, expected tiles %0d to %0d", u_receiver.rate_tiles,
+                      RATE_AFTER_TILES + 1, PAIRS_UNTIL_TILES));
+      return;
+    end
+    span = real'(u_receiver.rate_last_cycle - u_receiver.rate_first_cycle + 1);
+    tile_cycles = span / real'(tiles);
+    note($sformatf("port rate at N = 2: tiles %0d to %0d in %0.0f cycles, %0.2f cycles a tile, worst %0d",
+                   RATE_AFTER_TILES + 1, PAIRS_UNTIL_TILES, span, tile_cycles, u_receiver.rate_tile_worst));
+    note($sformatf("port rate at N = 2: %0d ready cycles without a beat from tile %0d to %0d",
+                   u_receiver.rate_ready_unused, RATE_AFTER_TILES + 1, PAIRS_UNTIL_TILES));
+    if (tile_cycles > PAIRS_TILE_LIMIT) begin
+      error($sformatf("the pixel port took %0.2f cycles a tile at N = 2, more than %0.1f (%0d ready cycles unused)",
+                      tile_cycles, PAIRS_TILE_LIMIT, u_receiver.rate_ready_unused));
     end
   endtask
 
@@ -500,6 +563,155 @@ module scrubbird_rast_tb;
     u_ahb.check(REG_ERROR, 0);
     repeat (100) @(posedge clk);
     u_sender.check_settled();
+  endtask
+
+  // An ERROR clear written just before a short core reset names bits that the
+  // reset has lost, so an error flagged after the reset with no write since
+  // must read 1. The reset falls from a quarter to twelve core cycles after the
+  // write's address phase starts, stays low two or three cycles, and the stray
+  // body beat goes in the cycle after the first credit or one cycle later.
+  task automatic test_clear_then_core_reset(string name);
+    int failures;
+    int trials;
+    int quarters;
+    int low_cycles;
+    int beat_delay;
+    int write_id;
+    int first_read;
+    int rise;
+    int fall;
+    int waited;
+    longint fall_cycle;
+    real issue_ns;
+    real address_ns;
+    logic [31:0] value;
+    u_sender.running = 0;
+    load_case(name);
+    if (u_sender.expected_errors != 5'h2 || u_sender.tile_count != 0) begin
+      fatal($sformatf("case %s must hold a stray body beat and no tile", name));
+    end
+    u_ahb.check(REG_CTRL, 32'h1);
+    failures = 0;
+    trials = 4 * CLEAR_RESET_QUARTERS;
+
+    for (int trial = 0; trial < trials; trial++) begin
+      quarters = 1 + trial / 4;
+      low_cycles = 2 + trial % 2;
+      beat_delay = (trial / 2) % 2;
+
+      // error before the clear
+      u_sender.restart();
+      u_sender.running = 1;
+      waited = 0;
+      while (!u_sender.finished()) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 200) begin
+          fatal($sformatf("trial %0d: the stray body beat is not sent", trial));
+        end
+      end
+      u_sender.running = !beat_delay;
+      u_ahb.poll(REG_ERROR, 32'h2, 32'h2, 40,
+                 $sformatf("trial %0d: ERROR.LIST_OVERFLOW after a stray body beat", trial));
+      u_ahb.check(REG_ERROR, 32'h2);
+
+      // clear, then the core reset
+      @(negedge hclk);
+      write_id = u_ahb.push_write(REG_ERROR, 32'h2);
+      first_read = u_ahb.next_id;
+      for (int i = 0; i < CLEAR_RESET_READS; i++) begin
+        void'(u_ahb.push_read(REG_STATUS, 0, 0));
+      end
+      @(posedge hclk);
+      issue_ns = $realtime;
+      fork
+        begin
+          #(real'(quarters) * period_ns / 4.0);
+          rst_n <= 0;
+          #(real'(low_cycles) * period_ns);
+          rst_n <= 1;
+        end
+        begin
+          do begin
+            @(posedge hclk);
+          end while (!(hsel === 1'b1 && hready === 1'b1 && htrans[1] === 1'b1 && hwrite === 1'b1
+                       && haddr == REG_ERROR));
+          address_ns = $realtime;
+        end
+      join
+      if (address_ns - issue_ns > HCLK_PERIOD_NS + 0.01) begin
+        error($sformatf("trial %0d: the ERROR write was not issued in the cycle after it was queued", trial));
+      end
+
+      // error after the reset
+      if (beat_delay) begin
+        waited = 0;
+        while (u_sender.first_credit_cycle < 0) begin
+          @(negedge clk);
+          waited++;
+          if (waited > 100) begin
+            fatal($sformatf("trial %0d: no credit grant after the core reset", trial));
+          end
+        end
+        u_sender.running = 1;
+      end
+      waited = 0;
+      while (!u_sender.finished()) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 200) begin
+          fatal($sformatf("trial %0d: the stray body beat is not sent after the core reset", trial));
+        end
+      end
+      if (u_sender.first_beat_cycle - u_sender.first_credit_cycle != beat_delay) begin
+        error($sformatf("trial %0d: the beat went %0d cycles after the first credit, not %0d", trial,
+                        u_sender.first_beat_cycle - u_sender.first_credit_cycle + 1, beat_delay + 1));
+      end
+
+      // read ERROR once CORE_RESET has fallen
+      u_ahb.wait_all();
+      if (u_ahb.result_resp[write_id] != RESP_OKAY) begin
+        error($sformatf("trial %0d: the ERROR clear did not get OKAY", trial));
+      end
+      rise = -1;
+      fall = -1;
+      for (int id = first_read; id < first_read + CLEAR_RESET_READS; id++) begin
+        if (u_ahb.result_data[id][0]) begin
+          rise = rise < 0 ? id : rise;
+        end else if (rise >= 0 && fall < 0) begin
+          fall = id;
+        end
+      end
+      if (rise < 0) begin
+        error($sformatf("trial %0d: STATUS.CORE_RESET does not rise for a %0d-cycle core reset", trial,
+                        low_cycles));
+      end
+      if (fall < 0) begin
+        u_ahb.poll(REG_STATUS, 32'h0, 32'h1, 40,
+                   $sformatf("trial %0d: STATUS.CORE_RESET after the core reset", trial));
+        fall_cycle = u_ahb.cycle;
+      end else begin
+        fall_cycle = u_ahb.result_cycle[fall];
+      end
+      while (u_ahb.cycle < fall_cycle + CLEAR_RESET_SETTLE) begin
+        @(posedge hclk);
+      end
+      u_ahb.read(REG_ERROR, value);
+      if (value !== 32'h2) begin
+        failures++;
+        note($sformatf("trial %0d: ERROR reads %08x, expected 00000002 (reset %0.2f after the write, %0d low, %s)",
+                       trial, value, real'(quarters) / 4.0, low_cycles,
+                       beat_delay ? "beat a cycle late" : "beat after the first credit"));
+      end
+    end
+
+    note($sformatf("clear before a core reset: %0d of %0d trials failed", failures, trials));
+    if (failures != 0) begin
+      error($sformatf("ERROR.LIST_OVERFLOW flagged after a core reset read 0 in %0d of %0d trials", failures,
+                      trials));
+    end
+    u_sender.running = 0;
+    final_checks(1, 2'b11, u_sender.expected_errors);
   endtask
 
   // fabric reset alone in mid-traffic, with batch 1 in progress at the reset
@@ -797,6 +1009,7 @@ module scrubbird_rast_tb;
         run_next("skips");
         run_next("queued");
         test_port_rate("port_rate");
+        test_port_pairs("port_pairs");
       end
       "cutoff": begin
         run_plain("cutoff", 100, 0);
@@ -804,7 +1017,10 @@ module scrubbird_rast_tb;
         run_next("halves");
       end
       "errors": test_errors();
-      "core_reset": test_core_reset("random");
+      "core_reset": begin
+        test_core_reset("random");
+        test_clear_then_core_reset("stray_body");
+      end
       "fabric_reset": test_fabric_reset("random");
       "ahb": test_ahb("offscreen");
       "ready": test_workload(50);

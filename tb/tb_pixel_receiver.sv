@@ -42,7 +42,9 @@ module tb_pixel_receiver #(
   bit offer_pending = 0;
 
   // port rate window, opened by the first beat after rate_after_tiles tiles
+  // and closed by the last beat of tile rate_until_tiles, or of the case
   int rate_after_tiles = -1;
+  int rate_until_tiles = -1;
   bit rate_open = 0;
   int rate_tiles = 0;
   longint rate_first_cycle = -1;
@@ -264,7 +266,7 @@ module tb_pixel_receiver #(
         rate_tile_worst = rate_tile_ready;
       end
       rate_tile_ready = 0;
-      rate_open = !all_done();
+      rate_open = !all_done() && (rate_until_tiles < 0 || tiles_received < rate_until_tiles);
     end
     if (current_start_cycle > last_tile_start_cycle) begin
       last_tile_start_cycle = current_start_cycle;

@@ -27,13 +27,13 @@ Findings R13 to R15 came from a second review of the plan.
        316 cycles (R about 1.23).
      - serious
      - The pixel writer grants a whole tile's drain (32 beats) at a time,
-       with a three-beat skid on each engine input and a queue of 16 beats
+       with a three-beat skid on each engine input and a queue of 18 beats
        in each column's merge. The drain takes a
        blending slot when it holds the grant and has no free slot. R is
        measured at the block's ports, from the first batch end sent to the
        last tile's first beat offered.
      - ``+test=workload``: BENCH PASS in every level's sign-off of the
-       record run of e6c5c4c, tile time ratio 1.0417 over a span of 8,534
+       record run of 16c8daa, tile time ratio 1.0415 over a span of 8,532
        cycles (FIGURE tile_time_ratio, at most 1.10)
    * - R2
      - A 600-entry tile list needs 301 list words and 600 records, more

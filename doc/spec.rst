@@ -131,8 +131,8 @@ unit                    instances                   job
 ``rast_drain_skid``     ``u_pixwr.g_skid[0..3]``    three 276-bit slots per engine, a head register
                                                     and two behind it, written from the engine
                                                     pins, and ``drn_ready``
-``rast_drain_merge``    ``u_pixwr.g_merge[0..1]``   tile grant between two inputs, queue of 16
-                                                    beats: a head register and 15 slots
+``rast_drain_merge``    ``u_pixwr.g_merge[0..1]``   tile grant between two inputs, queue of 18
+                                                    beats: a head register and 17 slots
 ``rast_event_count``    BATCHES, TILES              32-bit event count whose upper half steps on a
                                                     registered carry
 ``rast_ahb``            ``u_ahb``                   AHB-Lite slave, registers, interrupt, crossings
@@ -415,14 +415,15 @@ column, 0 with 2 in the west and 1 with 3 in the east, and the final level
 pairs the two columns. At each level an input is granted for a whole tile and
 keeps the grant until its last beat has moved, and the grant alternates when
 both inputs wait. A tile therefore leaves as 32 consecutive beats. Each first
-merge queues 16 beats in a head register and 15 slots, and its head register
+merge queues 18 beats in a head register and 17 slots, and its head register
 drives the final level directly, so that each bit leaves a merge on one wire.
 
 An engine drains at most half a beat a cycle, two words of each lane's read
 port per beat, while the port moves a beat a cycle. A tile leaves at the
-port's rate only when about half of it is drained ahead, so each column's
-queue takes the column's next tile while the other column's tile is on the
-port. With rendered tiles waiting in both columns and ``px_ready`` at 1, the
+port's rate only when half of it is drained ahead, so each column's queue
+takes the column's next tile while the other column's tile is on the port.
+The queue holds two beats more than half a tile, which covers the cycles that
+an engine held by a full queue takes to restart its drain. With rendered tiles waiting in both columns and ``px_ready`` at 1, the
 port carries a beat in every cycle. When only one column holds rendered
 tiles, its next tile enters the queue only behind the last beat of the tile on
 the port, and can leave with empty cycles among its beats. An engine whose skid and queue are
@@ -638,8 +639,8 @@ touches, and the free read slots match the drain in number. They do not match
 it in time, which the tile grant and the drain's read-port takes settle.
 
 The pixel port moves one 32-beat tile in 32 cycles for the whole block, since
-each column's merge queue holds half of its next tile while the other
-column's tile leaves (section Pixel writer). Four engines finish four tiles
+each column's merge queue holds half of its next tile and two beats more
+while the other column's tile leaves (section Pixel writer). Four engines finish four tiles
 every 64N cycles and need 128 beats. The lanes
 therefore set the rate for N >= 2 and the port sets it below (N >= 4 at 8
 lanes). Because the coverage unit forms one Gaussian every four cycles, the
@@ -662,6 +663,12 @@ It prints ``FIGURE tile_time_ratio R`` with
 where N is the mean list length and LANES is the design's. At four lanes and
 eight Gaussians a pixel a tile takes 512 cycles, and the ideal span of 16
 tiles an engine is 8,192 cycles. The limit is R <= 1.10.
+
+The same tiles with two Gaussians a pixel take 128 cycles each, so the four
+engines finish a tile every 32 cycles and need the port's full rate. From the
+first beat of the ninth tile to the last beat of the 56th, the port must
+carry the 48 tiles in at most 35.2 cycles a tile on average (32 cycles and
+10%).
 
 Sizes and budgets
 -----------------
@@ -689,9 +696,9 @@ trial synthesis below set the lane count and with it these sizes.
 The cell settings of the sign-off limits, 54,000 for the engine and 28,000
 for the top level, are twice the estimates and are not planned sizes. They
 bound the size check, which allows 1.5 times each, 81,000 and 42,000
-synthesized cells. The planned sizes lie within both. The merge queues of 16
+synthesized cells. The planned sizes lie within both. The merge queues of 18
 beats (section Pixel writer), which came after the freeze, take the top
-level's own logic to 32,150 synthesized cells with 16,662 flip-flops, also
+level's own logic to 33,741 synthesized cells with 17,783 flip-flops, also
 within the check.
 
 Trial synthesis
@@ -735,8 +742,8 @@ weights. The coverage unit's setup divides B by A for K, takes the roots SA
 and SD and a reciprocal, and each row unit takes a square root. The top level's
 own count exceeds its 14,000 mainly through the pixel writer's skids, four
 slots of 276 bits for each engine, which held 4,484 of its 9,865 flip-flops
-at the freeze. With the merge queues of 16 beats for each column, the skids
-and merges hold 12,338 of its 16,662.
+at the freeze. With the merge queues of 18 beats for each column, the skids
+and merges hold 13,458 of its 17,783.
 
 The engine's size check allows 81,000 synthesized cells. LANES = 8 fails it
 and LANES = 4 passes, and 4 is also nearer the estimate, so LANES = 4. Each
@@ -755,15 +762,15 @@ own top-level ports.
 domain                   flip-flops  chains  per chain    chain numbers
 =======================  ==========  ======  ===========  ==========================
 each engine, ``clk``     11,262      8       about 1,408  8e to 8e + 7 in engine e
-top level, ``clk``       16,517      12      about 1,376  32 to 38, 40 to 44
+top level, ``clk``       17,638      12      about 1,470  32 to 38, 40 to 44
 top level, ``hclk``      135         1       135          39
 =======================  ==========  ======  ===========  ==========================
 
 This gives 45 chains, with 45 ``scan_in`` and 45 ``scan_out`` ports, and eight
 scan ports each way on the engine. The top level's ``clk`` domain needed five
-chains more when the merge queues took 16 beats, and the new chains took
+chains more when the merge queues came in, and the new chains took
 ports 40 to 44, so that chain 39 stays the ``hclk`` one. An engine may gain
-738 flip-flops and the top level's ``clk`` domain 1,483 before either needs
+738 flip-flops and the top level's ``clk`` domain 362 before either needs
 another chain.
 
 Timing budgets

@@ -112,3 +112,11 @@ route-106,scrubbird_rast,a,synthesis with three-slot skids (f4e07e3),final (extr
 route-106,scrubbird_rast,b,synthesis with three-slot skids (f4e07e3),final (extracted),70.3,0.0,4.0,11,0,,,pixel_port_rate.rst
 route-107,scrubbird_rast,a,synthesis with three-slot skids (533c737),final (extracted),87.0,0.0,6.8,49,0,,,pixel_port_rate.rst
 route-107,scrubbird_rast,b,synthesis with three-slot skids (533c737),final (extracted),70.5,0.0,7.0,11,0,,,pixel_port_rate.rst
+route-108,scrubbird_rast,a,synthesis with the full-queue grant (1ab904e),final (extracted),74.7,0.0,6.8,,0,,,pixel_port_pairs.rst
+route-108,scrubbird_rast,b,synthesis with the full-queue grant (1ab904e),final (extracted),98.2,0.0,-2.5,,0,,,pixel_port_pairs.rst
+route-109,scrubbird_rast,a,synthesis with the full-queue grant (cbe0fec),final (extracted),69.2,0.0,6.8,,0,,,pixel_port_pairs.rst
+route-109,scrubbird_rast,b,synthesis with the full-queue grant (cbe0fec),final (extracted),113.3,0.0,-3.9,,0,,,pixel_port_pairs.rst
+route-110,scrubbird_rast,a,synthesis with 18-beat merge queues (16c8daa),final (extracted),81.2,0.0,7.1,149,0,,,pixel_port_pairs.rst
+route-110,scrubbird_rast,b,synthesis with 18-beat merge queues (16c8daa),final (extracted),47.6,0.0,7.1,20,0,,,pixel_port_pairs.rst
+route-111,scrubbird_rast,b,synthesis with 18-beat merge queues (drain delay in the ECO),final (extracted),47.9,0.0,5.8,20,0,,,pixel_port_pairs.rst
+route-112,scrubbird_rast,b,synthesis with 18-beat merge queues (drain delay at global routing and in the ECO),final (extracted),24.7,0.0,2.3,21,0,,,pixel_port_pairs.rst

@@ -422,11 +422,12 @@ An engine drains at most half a beat a cycle, two words of each lane's read
 port per beat, while the port moves a beat a cycle. A tile leaves at the
 port's rate only when half of it is drained ahead, so each column's queue
 takes the column's next tile while the other column's tile is on the port.
-The queue holds two beats more than half a tile, which covers the cycles that
-an engine held by a full queue takes to restart its drain. With rendered tiles waiting in both columns and ``px_ready`` at 1, the
-port carries a beat in every cycle. When only one column holds rendered
-tiles, its next tile enters the queue only behind the last beat of the tile on
-the port, and can leave with empty cycles among its beats. An engine whose skid and queue are
+The queue holds two beats more than half a tile, which covers the cycles
+that an engine held by a full queue takes to restart its drain. With rendered
+tiles waiting in both columns and ``px_ready`` at 1, the port carries a beat
+in every cycle. When only one column holds rendered tiles, its next tile
+enters the queue only behind the last beat of the tile on the port, and can
+leave with empty cycles among its beats. An engine whose skid and queue are
 full loses ``drn_ready`` and stops both its beats and its read-port takes.
 Engines started together settle about 32 cycles apart, after which their
 drains, and the free read slots that feed them, no longer overlap.
@@ -640,10 +641,9 @@ it in time, which the tile grant and the drain's read-port takes settle.
 
 The pixel port moves one 32-beat tile in 32 cycles for the whole block, since
 each column's merge queue holds half of its next tile and two beats more
-while the other column's tile leaves (section Pixel writer). Four engines finish four tiles
-every 64N cycles and need 128 beats. The lanes
-therefore set the rate for N >= 2 and the port sets it below (N >= 4 at 8
-lanes). Because the coverage unit forms one Gaussian every four cycles, the
+while the other column's tile leaves (section Pixel writer). Four engines
+finish four tiles every 64N cycles and need 128 beats. The lanes therefore
+set the rate for N >= 2 and the port sets it below (N >= 4 at 8 lanes). Because the coverage unit forms one Gaussian every four cycles, the
 lanes also set the rate only while Gaussians cover on average at least four
 pixels of each lane.
 
@@ -763,7 +763,7 @@ domain                   flip-flops  chains  per chain    chain numbers
 =======================  ==========  ======  ===========  ==========================
 each engine, ``clk``     11,262      8       about 1,408  8e to 8e + 7 in engine e
 top level, ``clk``       17,638      12      about 1,470  32 to 38, 40 to 44
-top level, ``hclk``      135         1       135          39
+top level, ``hclk``      145         1       145          39
 =======================  ==========  ======  ===========  ==========================
 
 This gives 45 chains, with 45 ``scan_in`` and 45 ``scan_out`` ports, and eight

@@ -245,3 +245,31 @@ Setup at the top level fell by 21.7 ps (A) and 27.7 ps (B) and stays above
 release 1.0's +82.0 and +41.7 ps. The placed cells and power of the top
 level rose with the 1,104 flip-flops of the queues' two more slots, and the
 targets that release 1.2 set for them stay missed.
+
+Release run
+-----------
+
+In a clean clone of 4837b9e, which adds the record's ``runs/signoff.csv``
+and the documents to 16c8daa, with an empty ``build/``, ``make signoff
+SIGNOFF_FLAGS=--release`` took 1 hour 7 minutes on 15 cores, beside a CI
+run for its first quarter hour:
+
+.. code-block:: text
+
+   rast_engine-a: SIGNOFF PASS rast_engine-a: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   rast_engine-b: SIGNOFF PASS rast_engine-b: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   scrubbird_rast-a: SIGNOFF PASS scrubbird_rast-a: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   check-own-a: PASS
+   scrubbird_rast-b: SIGNOFF PASS scrubbird_rast-b: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   check-own-b: PASS
+   compare-revisions: PASS
+
+Its figures equal the record's. In the same checkout ``make handoff`` and,
+for each revision, ``make check-views``, ``make check-gds``, ``make
+check-pins``, ``make check-pins-release`` and ``make check-handoff-sdc``
+passed. The views' checks read, for revision A:
+
+.. code-block:: text
+
+   PASS views timing: 2382 port checks at SS, TT, FF, view - flat from -9.52 ps (TT max drn_data[214]) to -1.48 ps (FF min drn_data[184])
+   PASS views timing: 2814 port checks at SS, TT, FF, view - flat from -8.86 ps (TT max px_valid) to -2.21 ps (TT min hrdata[5])

@@ -171,10 +171,11 @@ the view's own modelling: the linear interpolation in its slew and load
 tables, the lumped capacitance that stands for each port's net, and the
 full adder's arc that the writer leaves out.
 
-The results of ``make check-views`` in the release checkout of release 1.2
-(run record "Release 1.2") are given below as the view's slack less the
-flat slack over every port check at SS, TT and FF. A positive figure would
-be optimistic.
+The results of ``make check-views`` in the release checkout of release 1.3
+(run record "Pixel port at two Gaussians a pixel, and ERROR clears across a
+core reset") are given below as the view's slack less the flat slack over
+every port check at SS, TT and FF: 2,382 checks of each engine and 2,814 of
+each block. A positive figure would be optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -195,32 +196,19 @@ be optimistic.
        (``drn_data[93]``, FF, early clock to output)
      - pass
    * - block, A
-     - 590 pins, 687 shapes
-     - -10.91 ps (``hrdata[25]``, TT, late clock to output) to -0.02 ps
-       (``hrdata[1]``, TT, early clock to output)
-     - fail: 172 late clock-to-output checks pessimistic beyond the guard
-       and its tolerance, none optimistic
+     - 600 pins, 697 shapes
+     - -8.86 ps (``px_valid``, TT, late clock to output) to -2.21 ps
+       (``hrdata[5]``, TT, early clock to output)
+     - pass
    * - block, B
-     - 590 pins, 687 shapes
-     - -9.43 ps (``hwdata[4]``, TT, setup) to -1.10 ps (``hwdata[4]``, TT,
-       hold)
+     - 600 pins, 697 shapes
+     - -9.38 ps (``px_valid``, SS, late clock to output) to -2.04 ps
+       (``px_data[0]``, TT, early clock to output)
      - pass
 
-In revision A a chip that times the block with its views sees its late
-clock to output up to 3.9 ps later than the guard of 7 ps intends. That is
-safe for the chip, and the check's tolerance of 3 ps exists to keep such
-pessimism small; the cause was not traced, and ``signoff/pending`` lists it.
-
-In release 1.1 (run record "Release 1.1") the four views passed, from
--9.65 ps to -1.24 ps.
-In release 1.1 ``px_ready``'s setup read -6.42 ps at SS in revision A,
-against +2.80 ps in release 1.0's unguarded view. A chip-level timing with these views is
-pessimistic by the guard at every port of both levels.
-
-After release 1.1 the check also compares the TT views. On that release
-run's layouts it then passed in both revisions over 2,382 port checks of the
-engine and 2,814 of the block at SS, TT and FF, from -9.69 ps to -1.24 ps,
-with none optimistic.
+No port check of either level is optimistic in either revision, so a
+chip-level timing with these views is pessimistic at every port, by 1.48
+to 9.52 ps.
 
 ``make check-gds`` (``REV=a`` or ``REV=b``) reads each level's hand-off GDS
 with the layout viewer and compares it with the abstract: the top cell's
@@ -236,9 +224,8 @@ and south edges and 48 nm on the east edge. From release 1.2 the block's
 rows and power grid stand 0.54 um inside its die ("Scrubbird-RAST
 specification", section "Layers and taps"), and its M9 straps are supply
 pins in the DEF and GDS as in the abstract. In the release checkout of
-release 1.2 both levels pass in both revisions (the engine's 514 and 510
-pin shapes, the block's 687, 99 of them the M9 straps), and the negative
-target fails as it must.
+release 1.3 both levels pass in both revisions (the engine's 514 and 510
+pin shapes, the block's 697, 99 of them the M9 straps).
 
 ``make check-pins`` (``REV=a`` or ``REV=b``) holds each level's hand-off pin
 list to the final DEF that it was written from. Every pin shape of the DEF
@@ -251,17 +238,21 @@ moved by 0.2 um and on a copy of the block's list without the row of
 ``gl_credit``. On release 1.1's layouts, built again to the final DEF in a
 checkout of e198b4e, the check passed in both revisions: 514 (A) and 510 (B)
 rows of the engine and 588 of the block, each equal to its DEF, and the
-negative target failed as it must.
+negative target failed as it must. In the release checkout of release 1.3 it
+passes in both revisions, with 514 (A) and 510 (B) rows of the engine and
+697 of the block.
 
 ``make check-pins-release`` (``REV=a`` or ``REV=b``) compares each level's
 hand-off pin list with release 1.1's, which the chip holds, and names every
 difference: a pin shape added or removed, moved, put on another layer or
 resized, and a pin's direction changed. The engine's list must equal release
 1.1's. The block's may differ only as ``checks/pins/allowed.toml`` allows,
-with a reason for each entry. Its one entry allows shapes of ``VDD`` and
+with a reason for each entry. Its first entry allows shapes of ``VDD`` and
 ``VSS`` added on M9 in both revisions: release 1.1's DEF declared the supply
 nets without pin shapes, so its lists hold the block's 588 signal pins alone,
-and release 1.2 gives the supply pins their M9 straps. Release 1.1's lists
+and release 1.2 gives the supply pins their M9 straps. Its second allows the
+ports of scan chains 40 to 44 added on M5 on the north edge, which the
+pixel writer's merge queues need (section Scan). Release 1.1's lists
 were generated again from its floorplan and power grid stages, since pins
 are placed there and no later stage moves them, and are kept in
 ``checks/pins/release_1_1/`` with a README on how they were made. ``make
@@ -270,9 +261,9 @@ block in which ``gl_data[0]`` lies 0.576 um further north and with a
 reference of the engine that lacks its last VSS strap. On release 1.1's
 layouts built again at e198b4e, each list equalled release 1.1's in both
 revisions, and the negative target failed as it must. In the release
-checkout of release 1.2 the engine's lists equal release 1.1's and the
-block's differ only by the 99 allowed supply shapes, in both revisions, and
-``make check-pins`` passes on every list.
+checkout of release 1.3 the engine's lists equal release 1.1's and the
+block's differ only by 109 allowed shapes, the 99 supply shapes and the 10
+ports of chains 40 to 44, in both revisions.
 
 Checking the constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -295,7 +286,9 @@ to another register, on the engine's source constraints given as a hand-off
 file and on a report that lacks one port. In the release run of release 1.1 (run
 record "Release 1.1"), ``make check-handoff-sdc`` found the slacks of every
 port equal to the report's last digit (0.1 fs) in both revisions, and the
-negative target failed as it must.
+negative target failed as it must. In the release checkout of release 1.3 it
+found them equal in both revisions, over 431 ports of the engine and 596 of
+the block in each mode.
 
 Pins
 ----
@@ -423,19 +416,19 @@ Its timing views carry the insertion delay as clock tree path arcs at
      - revision A, earliest and latest
      - revision B, earliest and latest
    * - SS
-     - 409 to 478 ps, 467 to 539 ps
-     - 394 to 461 ps, 453 to 525 ps
+     - 362 to 427 ps, 485 to 559 ps
+     - 403 to 472 ps, 515 to 588 ps
    * - TT
-     - 325 to 380 ps, 370 to 427 ps
-     - 313 to 367 ps, 358 to 413 ps
+     - 285 to 338 ps, 386 to 449 ps
+     - 327 to 389 ps, 411 to 479 ps
    * - FF
-     - 281 to 327 ps, 321 to 369 ps
-     - 271 to 314 ps, 310 to 358 ps
+     - 245 to 289 ps, 337 to 391 ps
+     - 288 to 339 ps, 360 to 421 ps
 
-These are the views of the closure run's layouts (run record "Closure: one
-clean sign-off run of every level"). The engine's registers are reached
-through the engine's own views, whose ``clk`` arcs give 189 to 239 ps at SS in
-revision A. Timed flat, the insertion to every flip-flop, engine flip-flops
+These are the arcs of release 1.3's hand-off views, from its release
+checkout. The engine's registers are reached through the engine's own views,
+whose ``clk`` arcs give 132 to 179 ps earliest and 183 to 235 ps latest at SS
+in revision A. Timed flat, the insertion to every flip-flop, engine flip-flops
 included, is given in the README's targets.
 
 ``hclk`` is the 400 MHz fabric clock, asynchronous to ``clk``. It enters with
@@ -556,20 +549,21 @@ Full scan runs through 45 chains with their own ports and one ``scan_en``.
      - at most 1,333
    * - 32 to 38, 40 to 44
      - ``clk``, the top level's own flip-flops
-     - at most 1,377
+     - at most 1,470
    * - 39
      - ``hclk``
      - 145
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The counts are those of
-the routed layouts, and no chain may exceed 1,500 flip-flops. No chain
-crosses a clock domain or ends on a synchronizer's first stage. ``scan_en``
-must be 0 in functional use. In ``shift`` it is 1, both clocks run at 100 MHz
+release 1.3's routed layouts, the same in both revisions, and no chain may
+exceed 1,500 flip-flops. No chain crosses a clock domain or ends on a
+synchronizer's first stage. ``scan_en`` must be 0 in functional use. In ``shift`` it is 1, both clocks run at 100 MHz
 and every clock gate is open through its test enable. A full load of the
-longest chain takes 1,377 shift cycles, about 14 us. The RTL ties
+longest chain takes 1,470 shift cycles, about 14.7 us. The RTL ties
 the scan outputs to 0 and the chains exist from the layout's scan stitch on,
 so test patterns must be made on the netlists of the layout. The stitch
-orders each chain by location, so the order within a chain can differ between
+orders each chain by location, and after the clock tree each chain is
+ordered again by clock leaf, so the order within a chain can differ between
 the revisions, and each revision needs its own patterns.
 
 Revision B

@@ -761,17 +761,17 @@ own top-level ports.
 =======================  ==========  ======  ===========  ==========================
 domain                   flip-flops  chains  per chain    chain numbers
 =======================  ==========  ======  ===========  ==========================
-each engine, ``clk``     11,262      8       about 1,408  8e to 8e + 7 in engine e
+each engine, ``clk``     10,662      8       about 1,333  8e to 8e + 7 in engine e
 top level, ``clk``       17,638      12      about 1,470  32 to 38, 40 to 44
 top level, ``hclk``      145         1       145          39
 =======================  ==========  ======  ===========  ==========================
 
-This gives 45 chains, with 45 ``scan_in`` and 45 ``scan_out`` ports, and eight
-scan ports each way on the engine. The top level's ``clk`` domain needed five
-chains more when the merge queues came in, and the new chains took
-ports 40 to 44, so that chain 39 stays the ``hclk`` one. An engine may gain
-738 flip-flops and the top level's ``clk`` domain 362 before either needs
-another chain.
+The flip-flop counts are the synthesized netlists', and the layouts' chains
+hold every one of them. This gives 45 chains, with 45 ``scan_in`` and 45
+``scan_out`` ports, and eight scan ports each way on the engine. The top
+level's ``clk`` chains take ports 32 to 38 and 40 to 44, and chain 39 is the
+``hclk`` one. An engine may gain 1,338 flip-flops and the top level's ``clk``
+domain 362 before either needs another chain.
 
 Timing budgets
 ~~~~~~~~~~~~~~

@@ -271,5 +271,46 @@ passed. The views' checks read, for revision A:
 
 .. code-block:: text
 
+   PASS views lef: rast_engine ... outline 202.230 x 113.130 um, 434 pins with 514 shapes
    PASS views timing: 2382 port checks at SS, TT, FF, view - flat from -9.52 ps (TT max drn_data[214]) to -1.48 ps (FF min drn_data[184])
+   PASS views lef: scrubbird_rast ... outline 504.900 x 252.450 um, 600 pins with 697 shapes
    PASS views timing: 2814 port checks at SS, TT, FF, view - flat from -8.86 ps (TT max px_valid) to -2.21 ps (TT min hrdata[5])
+
+and for revision B:
+
+.. code-block:: text
+
+   PASS views lef: rast_engine ... outline 207.252 x 106.650 um, 434 pins with 510 shapes
+   PASS views timing: 2382 port checks at SS, TT, FF, view - flat from -9.18 ps (TT max drn_data[203]) to -1.69 ps (FF min drn_data[93])
+   PASS views lef: scrubbird_rast ... outline 504.900 x 239.490 um, 600 pins with 697 shapes
+   PASS views timing: 2814 port checks at SS, TT, FF, view - flat from -9.38 ps (SS max px_valid) to -2.04 ps (TT min px_data[0])
+
+The pin lists' checks read, for both revisions alike:
+
+.. code-block:: text
+
+   PASS pin list scrubbird_rast a against release 1.1: 109 differences, all allowed in checks/pins/allowed.toml; ... 588 rows then, 697 now, 109 added, 0 removed, 0 moved, 0 layer, 0 resized, 0 direction
+   PASS handoff sdc scrubbird_rast_func: 596 ports at SS,FF, largest difference 0.0000 ps setup and 0.0000 ps hold, 146 checks unconstrained in both
+   PASS handoff sdc rast_engine_func: 431 ports at SS,FF, largest difference 0.0000 ps setup and 0.0000 ps hold, 68 checks unconstrained in both
+
+The 109 added rows are the 99 shapes of the M9 supply straps (49 ``VDD``,
+50 ``VSS``) and the ports of scan chains 40 to 44. The same checkout's
+hand-off views give these clock tree path arcs at ``clk``, the lowest and
+highest value of each arc's tables over both edges and the eight input
+slews, in ps:
+
+.. code-block:: text
+
+   view  level           revision  earliest (min_clock_tree_path)  latest (max_clock_tree_path)
+   SS    scrubbird_rast  A         361.58 .. 426.58                484.78 .. 559.27
+   TT    scrubbird_rast  A         285.08 .. 337.64                386.11 .. 449.45
+   FF    scrubbird_rast  A         245.34 .. 289.07                337.15 .. 390.87
+   SS    scrubbird_rast  B         402.93 .. 472.49                515.37 .. 588.32
+   TT    scrubbird_rast  B         326.91 .. 389.08                410.90 .. 479.40
+   FF    scrubbird_rast  B         288.07 .. 338.83                359.85 .. 421.29
+   SS    rast_engine     A         131.84 .. 179.28                183.34 .. 234.64
+
+Its scan check (``make check-scan`` in the own checks) traced the same
+chains in both revisions: 1,332 or 1,333 flip-flops in each engine chain,
+1,469 (chains 32 and 43) or 1,470 in the top level's ``clk`` chains and 145
+in chain 39.
